@@ -648,23 +648,25 @@ cross the macros' M4 supply pins.
 9.2 Top
 -------
 
-The top die is about 990 x 314 um; the routed top (run top_eco1) is
-995.652 x 317.25 um, since the built partition is slightly larger than
-planned. A west strip of 20 um holds the top logic and every top port. The partitions stand in two rows of four, and partition
-``p`` is in column ``p mod 4`` and row ``p div 4``, as the following table
-gives.
+The top die is 1010.772 x 317.25 um. A west strip of 29.8 um holds the
+top logic and every top port. The partitions stand in two rows of four, and
+partition ``p`` is in column ``p mod 4`` and row ``p div 4``, as the following
+table gives.
 
-=========== ====== ======== ================
+=========== ====== ======== =========================
 Partition   Row    Orient   Lower left (um)
-=========== ====== ======== ================
-0, 1, 2, 3  bottom R0       (20 + 243 c, 0)
-4, 5, 6, 7  top    MX       (20 + 243 c, 163)
-=========== ====== ======== ================
+=========== ====== ======== =========================
+0, 1, 2, 3  bottom R0       (29.808 + 246.24 c, 0.27)
+4, 5, 6, 7  top    MX       (29.808 + 246.24 c, 164.7)
+=========== ====== ======== =========================
 
-Here ``c = p mod 4``. The width is 20 + 4 x 241 + 3 x 2 = 990 um and the
-height 2 x 151 + 12 = 314 um. The bottom row faces north and the mirrored top
-row faces south, so both face the 12 um spine between them. The gaps between
-partitions in a row are 2 um.
+Here ``c = p mod 4``. The bottom row faces north and the mirrored top row
+faces south, so both face the 12.15 um spine between them. The column pitch
+of 246.24 um is a multiple of the 0.432 um step of the site and the M5 pin
+track, and holds exactly 81 pitches of the M7 straps (3.04 um), so every
+partition meets the same M7 crossings. The gaps between partitions in a row
+are 4.0 um. A strip of 20 um left 607 routing tracks across its north edge
+beside partition 0 for 758 nets, and global routing failed there.
 
 The timed spine buses (broadcast, load, credits and element-wise returns) use
 M4 and M6. Scan, BIST, reset and configuration use M2. Spine cells are
@@ -682,13 +684,18 @@ Level     Layer  Direction  Use
 partition M1, M2 horizontal followpins of the rows
 partition M5     vertical   straps, dense over the macros
 partition M6     horizontal straps, supply pins of the partition
-top       M7     vertical   straps, down to the partitions' M6 pins and to the
-                            spine and strip cells
+top       M7     vertical   straps at 3.04 um a net, down to the partitions' M6
+                            pins and to the spine and strip cells
 top       M8     horizontal straps, power only
 top       M9     vertical   straps under the bumps, power only
 ========= ====== ========== ===================================================
 
-The top routes signals up to M7. VDD and VSS bumps alternate in a
+The top routes signals up to M7. Over a partition, no point of an M6 strap
+lies more than 1.52 um from a crossing of its net. At the 6.25 um pitch of
+the first grid the four columns met the M7 straps at four offsets, and the
+partition's drop read 0.34% to 0.50% depending on the column.
+
+VDD and VSS bumps alternate in a
 checkerboard at 50 um pitch, the first at (25, 25) um from the die's lower
 left corner. The bump in column ``i`` and row ``j`` is VDD where ``i + j`` is
 even. The die holds 20 columns and 6 rows, that is 60 bumps per rail. Each
@@ -764,8 +771,8 @@ leave fewer than 263 free tracks on M4 and M6. The element-wise returns of all
 eight partitions reach the top in the same cycle, and ``ew_start`` and
 ``cfg_*`` reach every partition with the same delay.
 
-The west edge carries all 411 signal ports of the engine over 314 um, one
-every 0.76 um.
+The west edge carries all 411 signal ports of the engine over 317 um, one
+every 0.77 um.
 
 10.4 IR drop
 ------------
@@ -794,8 +801,9 @@ A partition's supply pins are its M6 straps, and the partition analysis
 feeds every strap along its whole length. In the chip the straps are fed only
 where the top's M7 straps cross them, so the drop along M6 between two
 crossings is in neither share. The partition IR run is therefore fed only at
-the planned M7 crossings, and a flat IR run from the bumps through the top to
-every partition cell is judged against 2.4% at 1.0 times peak.
+the M7 crossings, which are the same for all eight partitions (section 9.2).
+The flat drop is the top's drop at the partition pins plus the partition's
+drop from its crossings, at 1.25 times peak, judged against 3%.
 
 10.5 Hold buffers and utilization
 ---------------------------------

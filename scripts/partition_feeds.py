@@ -112,6 +112,7 @@ def main():
     parser.add_argument("--volts", type=float, default=0.63)
     parser.add_argument("--out", default="build/flat")
     parser.add_argument("--worst-from", help="partition drop report; its worst pattern goes to sign-off")
+    parser.add_argument("--expect", help="sign-off configuration whose [power] sources must equal the list written")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -172,6 +173,12 @@ def main():
         key = json.dumps(points)
         patterns.setdefault(key, {"instances": [], "points": points})["instances"].append(name)
 
+    # The column pitch holds whole M7 pitches, so the drop run of one
+    # partition holds for all eight only while their crossings agree.
+    if len(patterns) != 1:
+        groups = "; ".join(", ".join(p["instances"]) for p in patterns.values())
+        fail(f"{len(patterns)} feed patterns where one is expected: {groups}")
+
     # Cross-check against the top's M6 to M7 vias over each partition
     built = {}
     for name, (x, y, orient) in sorted(partitions.items()):
@@ -226,6 +233,18 @@ def main():
             stream.write(f"sources.{net} = [\n    {entries}\n]\n")
     if not args.worst_from:
         (out / "feeds" / "feeds.json").write_text(json.dumps(summary, indent=2) + "\n")
+
+    if args.expect:
+        import tomllib
+        with open(args.expect, "rb") as stream:
+            configured = tomllib.load(stream).get("power", {}).get("sources")
+        if configured is None:
+            fail(f"{args.expect} has no [power] sources")
+        written = {net: [["M6", round(px, 3), round(py, 3)] for px, py in points[net]] for net in NETS}
+        for net in NETS:
+            if configured.get(net) != written[net]:
+                fail(f"{args.expect} sources.{net} ({len(configured.get(net) or [])} points) differ from the "
+                     f"crossings of this layout ({len(written[net])} points); copy {out / 'partition_sources.toml'}")
 
     for line in lines:
         print(line)

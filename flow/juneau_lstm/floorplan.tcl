@@ -43,7 +43,14 @@ while {$b != 0} { lassign [list $b [expr {$a % $b}]] a b }
 set x_step [expr {double($site_dbu * $pin_dbu / $a) / $dbu}]
 
 set x_first      [snap $west_strip $x_step nearest]
-set column_pitch [snap [expr {$width + $column_gap}] $x_step up]
+# The column pitch is set, not derived, and must keep to the step, to the M7
+# pitch and to a gap of 2 to 12 um.
+set steps [expr {$column_pitch / $x_step}]
+if {abs($steps - round($steps)) > 1e-6} { error "column pitch $column_pitch is no multiple of $x_step" }
+set straps [expr {$column_pitch / $m7_pitch}]
+if {abs($straps - round($straps)) > 1e-6} { error "column pitch $column_pitch is no multiple of the M7 pitch $m7_pitch" }
+set gap [expr {$column_pitch - $width}]
+if {$gap < 2.0 || $gap > 12.0} { error [format "column gap %.3f um outside 2 to 12 um" $gap] }
 set y_first      $row_height
 set y_top        [expr {$y_first + [snap [expr {$height + $spine_height}] $row_height up]}]
 set die_width    [snap [expr {$x_first + ($columns - 1) * $column_pitch + $width}] $site_width up]

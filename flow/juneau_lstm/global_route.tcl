@@ -91,7 +91,16 @@ proc pin_span {from to} {
     foreach pin [list $from $to] {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL"} {
-            set box [[sta::sta_to_db_port $pin] getBBox]
+            # A port, or a pin of a partition that the timer holds apart
+            set name  [get_full_name $pin]
+            set bterm [[ord::get_db_block] findBTerm $name]
+            if {$bterm ne "NULL"} {
+                set box [$bterm getBBox]
+            } else {
+                set inst [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+                if {$inst eq "NULL"} { error "pin_span: no place for $name" }
+                set box [$inst getBBox]
+            }
             lappend points [list [$box xCenter] [$box yCenter]]
             continue
         }
@@ -195,7 +204,7 @@ foreach inst [$chip getInsts] {
     set box [$inst getBBox]
     if {[$inst getOrient] eq "R0"} {
         set lower [$box yMax]
-        lappend cuts [expr {[$box xMin] - round(0.5 * $column_gap * $dbu)}]
+        lappend cuts [expr {[$box xMin] - round(0.5 * ($column_pitch * $dbu - [$box dx]))}]
     } else {
         set upper [$box yMin]
     }

@@ -7,6 +7,7 @@
 # ----------------------------------------------------------------------------
 set design    juneau_lstm
 set build_dir build/juneau_lstm
+if {[info exists ::env(TOP_BUILD_DIR)]} { set build_dir $::env(TOP_BUILD_DIR) }
 set sdc_file  sdc/juneau_lstm.sdc
 set threads   4
 set platform  $::env(FLOW_HOME)/platforms/asap7
@@ -62,14 +63,16 @@ set tie_low    {TIELOx1_ASAP7_75t_L L}
 # Floorplan
 # ----------------------------------------------------------------------------
 # Partition origins snap to the site width and the M5 pin track together
-# (0.432 um) and to the row height. The strip width snaps to the nearest step,
-# the gap and the spine upwards.
+# (0.432 um) and to the row height. The strip width snaps to the nearest step
+# and the spine upwards. The column pitch is 570 such steps and 81 pitches of
+# the M7 straps, so that every partition meets the same M7 crossings and its
+# drop run holds for all eight; it leaves a gap of 4.0 um between columns.
 set site          asap7sc7p5t
 set site_width    0.054
 set row_height    0.27
 set pin_pitch     0.048
-set west_strip    20.0
-set column_gap    2.0
+set west_strip    30.0
+set column_pitch  246.24
 set spine_height  12.0
 set columns       4
 set row_min_width 14.0
@@ -95,12 +98,13 @@ set block_m6_offset 0.513
 # Power grid
 # ----------------------------------------------------------------------------
 # M8 and M9 pairs repeat eight times a bump pitch, so every bump sits over
-# the same pattern of straps. M7 pairs at the same pitch keep every rail of
-# the strip within 3.1 um of a strap of its net.
+# the same pattern of straps. M7 pairs at 3.04 um keep every point of a
+# partition's M6 straps within 1.52 um of a crossing of its net, and the
+# column pitch holds a whole number of them.
 set supply_volts 0.63
 set rail_width   0.018
 set m7_width     0.544
-set m7_pitch     6.25
+set m7_pitch     3.04
 set m8_width     1.6
 set m8_pitch     6.25
 set m9_width     1.6
@@ -152,3 +156,4 @@ set spine_rules {
     {^partition_wl_valid\[(\d+)\]}            modulo
     {\[(\d+)\]}                               1
 }
+
