@@ -18,7 +18,7 @@ FLAT_STA      := sta -no_init -no_splash -exit -threads 4
 # Each timing run takes a few GB and four threads: one at a time.
 .NOTPARALLEL: flat-timing flat-ir
 
-.PHONY: flat-timing flat-ir partition-feeds partition-ir top-ir check-top-floorplan \
+.PHONY: flat-timing flat-ir partition-feeds check-top-floorplan \
         flat-selftest clean-flat
 
 # ----------------------------------------------------------------------------
@@ -86,43 +86,26 @@ flat-timing: $(FLAT_RUNS:%=$(FLAT_TIMING)/%.summary)
 # ----------------------------------------------------------------------------
 # Partition feeds and drops
 # ----------------------------------------------------------------------------
-# The feed points differ from column to column, since the column pitch is
-# no multiple of the M7 pitch. The source list for sign-off is that of the
-# sparsest pattern at first, and of the worst one once the drops are known.
+# Every partition meets the same M7 crossings, since the column pitch holds
+# a whole number of M7 pitches, and the feed script fails otherwise.
+# The partition's sign-off configuration must list exactly these crossings.
 FLAT_FEEDS := python3 scripts/partition_feeds.py --top-def $(FLAT_TOP_DEF) --partition-def $(FLAT_PARTITION_DEF) --out $(FLAT)
 
-$(FLAT)/feeds/feeds.json: $(FLAT_TOP_DEF) $(FLAT_PARTITION_DEF) flow/juneau_lstm/setup.tcl scripts/partition_feeds.py
-	$(FLAT_FEEDS)
+$(FLAT)/feeds/feeds.json: $(FLAT_TOP_DEF) $(FLAT_PARTITION_DEF) flow/juneau_lstm/setup.tcl scripts/partition_feeds.py \
+                          signoff/lstm_partition.toml
+	$(FLAT_FEEDS) --expect signoff/lstm_partition.toml
 
 $(FLAT)/partition_sources.toml: $(FLAT)/feeds/feeds.json
 
-$(FLAT)/partition_ir.json: $(FLAT)/feeds/feeds.json $(FLAT_PARTITION_DEF) scripts/partition_ir.tcl flow/juneau_lstm/setup.tcl
-	PARTITION_DEF=$(FLAT_PARTITION_DEF) FEEDS=$(FLAT)/feeds REPORT=$@ \
-	    $(FLAT_OPENROAD) scripts/partition_ir.tcl > $(FLAT)/partition_ir.log 2>&1
-	@grep -E '^(pattern|straps|partition-ir)' $(FLAT)/partition_ir.log
-	$(FLAT_FEEDS) --worst-from $@
-
-$(FLAT)/top_ir.json: $(FLAT_TOP_DEF) $(FLAT_VIEWS)/lstm_partition.lef $(FLAT_BUMPS)/sources_VDD.csv \
-        $(FLAT_BUMPS)/sources_VSS.csv scripts/top_ir.tcl flow/juneau_lstm/setup.tcl
-	TOP_DEF=$(FLAT_TOP_DEF) BLOCK_VIEWS=$(FLAT_VIEWS) SOURCES=$(FLAT_BUMPS) REPORT=$@ \
-	    $(FLAT_OPENROAD) scripts/top_ir.tcl > $(FLAT)/top_ir.log 2>&1
-	@grep -E '^(VDD|VSS|top-ir)' $(FLAT)/top_ir.log
-
-# A drop run that completes keeps its report, and its target then judges it.
-flat_verdict = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(1)
-
 partition-feeds: $(FLAT)/partition_sources.toml
 
-partition-ir: $(FLAT)/partition_ir.json
-	@$(call flat_verdict,$<)
+# The two sign-off figures, added and scaled to 1.25 times peak. FLAT_TOP_IR
+# and FLAT_PARTITION_IR name the reports of other runs.
+FLAT_TOP_IR       ?= build/signoff/juneau_lstm/report.json
+FLAT_PARTITION_IR ?= build/signoff/lstm_partition/report.json
 
-top-ir: $(FLAT)/top_ir.json
-	@$(call flat_verdict,$<)
-
-# The sign-off figure of a level counts where it exists, the own run beside
-# it, and the worse of the two is taken.
-flat-ir: $(FLAT)/partition_ir.json $(FLAT)/top_ir.json scripts/flat_ir.py
-	python3 scripts/flat_ir.py --top-run $(FLAT)/top_ir.json --partition-run $(FLAT)/partition_ir.json
+flat-ir: scripts/flat_ir.py
+	python3 scripts/flat_ir.py --top-report $(FLAT_TOP_IR) --partition-report $(FLAT_PARTITION_IR)
 
 # ----------------------------------------------------------------------------
 # Top floorplan
@@ -135,9 +118,10 @@ check-top-floorplan: $(FLAT_TOP_DEF) $(FLAT_PARTITION_DEF) scripts/check_top_flo
 # Checks on bad inputs
 # ----------------------------------------------------------------------------
 # Each must fail: the top with one partition of the upper row unmirrored and
-# one vector port moved off the west edge, a drop figure missing and one over
-# the limit, and flat timing summaries with a negative slack or a figure cut
-# off. The floorplan checks named must be among those that fail.
+# one vector port moved off the west edge, a drop figure missing, one not
+# run and a sum over the limit, one partition moved off the M7 pitch, a
+# sign-off feed list short of one row, and
+# flat timing summaries with a negative slack or a figure cut off. The floorplan checks named must be among those that fail.
 FLAT_SELFTEST := $(FLAT)/selftest
 
 flat-selftest: $(FLAT_TOP_DEF) $(FLAT_PARTITION_DEF)
@@ -148,12 +132,18 @@ flat-selftest: $(FLAT_TOP_DEF) $(FLAT_PARTITION_DEF)
 	    --lef $(FLAT_CELL_LEFS) $(FLAT_MEMORY_LEFS) > $(FLAT_SELFTEST)/bad_top.log; status=$$?; cat $(FLAT_SELFTEST)/bad_top.log; \
 	test $$status -ne 0 && for check in orientation pins_face_spine west_ports; do \
 	    grep -Eq "^$$check +FAIL" $(FLAT_SELFTEST)/bad_top.log || { echo "$$check passed a bad floorplan"; exit 1; }; done
-	echo '{"ir_drop_pct": 0.3, "worst": "selftest"}' > $(FLAT_SELFTEST)/partition_ir.json
-	echo '{"ir_drop_pct": 2.3, "worst": "selftest"}' > $(FLAT_SELFTEST)/top_ir.json
-	! python3 scripts/flat_ir.py --top-report $(FLAT_SELFTEST)/none.json --partition-report $(FLAT_SELFTEST)/none.json \
-	    --top-run $(FLAT_SELFTEST)/top_ir.json --partition-run $(FLAT_SELFTEST)/missing.json
-	! python3 scripts/flat_ir.py --top-report $(FLAT_SELFTEST)/none.json --partition-report $(FLAT_SELFTEST)/none.json \
-	    --top-run $(FLAT_SELFTEST)/top_ir.json --partition-run $(FLAT_SELFTEST)/partition_ir.json
+	echo '{"figures": {"ir_drop_pct": 0.4}}' > $(FLAT_SELFTEST)/partition_ir.json
+	echo '{"figures": {"ir_drop_pct": 2.3}}' > $(FLAT_SELFTEST)/top_ir.json
+	echo '{"figures": {}, "not_run": ["ir"]}' > $(FLAT_SELFTEST)/not_run.json
+	! python3 scripts/flat_ir.py --top-report $(FLAT_SELFTEST)/top_ir.json --partition-report $(FLAT_SELFTEST)/missing.json
+	! python3 scripts/flat_ir.py --top-report $(FLAT_SELFTEST)/not_run.json --partition-report $(FLAT_SELFTEST)/partition_ir.json
+	! python3 scripts/flat_ir.py --top-report $(FLAT_SELFTEST)/top_ir.json --partition-report $(FLAT_SELFTEST)/partition_ir.json
+	perl -pe 's/^( *- u_partition_1 lstm_partition \+ FIXED \( )(\d+)/$$1 . ($$2 + 1000)/e' $(FLAT_TOP_DEF) > $(FLAT_SELFTEST)/shifted_top.def
+	! python3 scripts/partition_feeds.py --top-def $(FLAT_SELFTEST)/shifted_top.def --partition-def $(FLAT_PARTITION_DEF) \
+	    --out $(FLAT_SELFTEST)/feeds
+	sed '/^sources.VDD = \[/{n;d}' signoff/lstm_partition.toml > $(FLAT_SELFTEST)/short_sources.toml
+	! python3 scripts/partition_feeds.py --top-def $(FLAT_TOP_DEF) --partition-def $(FLAT_PARTITION_DEF) \
+	    --out $(FLAT_SELFTEST)/feeds --expect $(FLAT_SELFTEST)/short_sources.toml
 	printf 'setup_wns 12.5\nhold_wns -0.4\n' > $(FLAT_SELFTEST)/negative.summary
 	printf 'setup_wns 12.5\nhold_wns\n' > $(FLAT_SELFTEST)/cut.summary
 	! $(call flat_judge,$(FLAT_SELFTEST)/negative.summary,1)

@@ -2,6 +2,10 @@
 # ============================================================================
 # flat_ir.py : flat drop of top and partition at 1.25 x peak
 # ============================================================================
+# The top's drop runs from the bumps to the partitions' M6 pins, and the
+# partition's from the top's M7 crossings to its cells. Every partition meets
+# the same crossings, so one partition run serves all eight. Both figures are
+# those of the sign-off command at 1.0 times peak power.
 
 import argparse
 import json
@@ -12,64 +16,40 @@ SCALE = 1.25
 LIMIT_PCT = 3.0
 
 
-def sign_off_figure(path):
-    """ir_drop_pct of a sign-off report, or None with the reason."""
+def sign_off_figure(name, path):
+    """ir_drop_pct of a sign-off report; exits with FAIL where there is none."""
     if not path.exists():
-        return None, f"{path} missing"
+        fail(f"{name}: {path} missing")
     try:
         report = json.loads(path.read_text())
     except json.JSONDecodeError as error:
-        return None, f"{path} unreadable ({error})"
+        fail(f"{name}: {path} unreadable ({error})")
     value = report.get("figures", {}).get("ir_drop_pct")
     if value is None:
-        state = "not run" if "ir" in report.get("not_run", []) else "no ir_drop_pct"
-        return None, f"{path}: {state}"
-    return float(value), f"sign-off report {path}"
+        state = "ir not run" if "ir" in report.get("not_run", []) else "no ir_drop_pct"
+        fail(f"{name}: {path}: {state}")
+    print(f"{name:<10} {float(value):7.3f}%  {path}")
+    return float(value)
 
 
-def own_figure(path):
-    """ir_drop_pct of one of the project's own runs, or None with the reason."""
-    if not path.exists():
-        return None, f"{path} missing"
-    try:
-        run = json.loads(path.read_text())
-        return float(run["ir_drop_pct"]), f"own run {path} ({run.get('worst', '')})"
-    except (json.JSONDecodeError, KeyError, ValueError) as error:
-        return None, f"{path} unreadable ({error})"
-
-
-def level_figure(name, report, run):
-    """The worse of the sign-off figure and the own run; None when neither exists."""
-    found = []
-    for value, source in (sign_off_figure(report), own_figure(run)):
-        print(f"{name:<10} {'%.3f%%' % value if value is not None else 'none':>8}  {source}")
-        if value is not None:
-            found.append((value, source))
-    if not found:
-        return None
-    return max(found)
+def fail(reason):
+    print(f"flat-ir FAIL {reason}")
+    sys.exit(1)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-report", type=Path, default=Path("build/signoff/juneau_lstm/report.json"))
     parser.add_argument("--partition-report", type=Path, default=Path("build/signoff/lstm_partition/report.json"))
-    parser.add_argument("--top-run", type=Path, default=Path("build/flat/top_ir.json"))
-    parser.add_argument("--partition-run", type=Path, default=Path("build/flat/partition_ir.json"))
     args = parser.parse_args()
 
-    top = level_figure("top", args.top_report, args.top_run)
-    partition = level_figure("partition", args.partition_report, args.partition_run)
-    missing = [name for name, figure in (("top", top), ("partition", partition)) if figure is None]
-    if missing:
-        print(f"flat-ir FAIL no drop figure for {' and '.join(missing)}")
-        sys.exit(1)
-
-    peak = top[0] + partition[0]
+    top = sign_off_figure("top", args.top_report)
+    partition = sign_off_figure("partition", args.partition_report)
+    peak = top + partition
     flat = SCALE * peak
     verdict = "PASS" if flat <= LIMIT_PCT else "FAIL"
     print(f"flat-ir {verdict} {flat:.3f}% at {SCALE} x peak (limit {LIMIT_PCT}%): "
-          f"top {top[0]:.3f}% + partition {partition[0]:.3f}% = {peak:.3f}% at 1.0 x peak")
+          f"top {top:.3f}% + partition {partition:.3f}% = {peak:.3f}% at 1.0 x peak")
     sys.exit(0 if verdict == "PASS" else 1)
 
 
