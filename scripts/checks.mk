@@ -26,9 +26,10 @@ PLATFORM  := $(FLOW_HOME)/platforms/asap7
 # Inputs
 # ----------------------------------------------------------------------------
 # The latest saved layout stage of each level is checked unless another
-# database is named on the command line.
+# database is named on the command line. The top's last stage is its routed
+# ECO, final.odb.
 PARTITION_LAYOUT ?= $(shell ls -v build/lstm_partition/[0-9]*_*.odb 2>/dev/null | tail -n 1)
-ENGINE_LAYOUT    ?= $(shell ls -v build/juneau_lstm/[0-9]*_*.odb 2>/dev/null | tail -n 1)
+ENGINE_LAYOUT    ?= $(or $(wildcard build/juneau_lstm/final.odb),$(shell ls -v build/juneau_lstm/[0-9]*_*.odb 2>/dev/null | tail -n 1))
 PARTITION_SYNTH  ?= build/lstm_partition/1_synth.v
 ENGINE_SYNTH     ?= build/juneau_lstm/1_synth.v
 
@@ -184,15 +185,22 @@ $(PARTITION)/vt_mix.pass $(ENGINE)/vt_mix.pass: %/vt_mix.pass: %/netlist.v scrip
 # Checks on bad inputs
 # ----------------------------------------------------------------------------
 # Each check must fail here: a partition netlist with one scan flop's enable
-# tied low, the same netlist with every RVT cell swapped to SLVT, and the
+# tied low, the top netlist with the enable of one of its own scan flops tied
+# low, the partition netlist with every RVT cell swapped to SLVT, and the
 # faulty macro run judged as if its models were good.
 SELFTEST := $(CHECKS)/selftest
+TIE_SCAN_ENABLE := perl -0pe "s/(SDFHx\d_ASAP7_75t_\w+ [^;]*?\.SE\()[^)]*\)/\$${1}1'b0)/"
 
-checks-selftest: $(CELLS) $(FAULTY_MODELS) $(PARTITION)/netlist.v $(PARTITION)/scan_chains.svh
+checks-selftest: $(CELLS) $(FAULTY_MODELS) $(PARTITION)/netlist.v $(PARTITION)/scan_chains.svh \
+                 $(ENGINE)/netlist.v $(ENGINE)/scan_chains.svh
 	mkdir -p $(SELFTEST)
-	perl -0pe "s/(SDFHx\d_ASAP7_75t_\w+ [^;]*?\.SE\()[^)]*\)/\$${1}1'b0)/" $(PARTITION)/netlist.v > $(SELFTEST)/scan_netlist.v
+	$(TIE_SCAN_ENABLE) $(PARTITION)/netlist.v > $(SELFTEST)/scan_netlist.v
 	$(call file_list,$(SELFTEST)/scan.f,+incdir+$(PARTITION) $(CELLS) $(MACRO_MODELS) $(SELFTEST)/scan_netlist.v tb/scan_shift_tb.sv)
 	@! ( $(call run_bench,$(SELFTEST)/scan.f,scan_shift_tb,$(SELFTEST)/scan.log) )
+	$(TIE_SCAN_ENABLE) $(ENGINE)/netlist.v > $(SELFTEST)/scan_engine_netlist.v
+	$(call file_list,$(SELFTEST)/scan_engine.f,+incdir+$(ENGINE) +define+SCAN_ENGINE $(CELLS) $(MACRO_MODELS) \
+	    $(SELFTEST)/scan_engine_netlist.v $(PARTITION)/netlist.v tb/scan_shift_tb.sv)
+	@! ( $(call run_bench,$(SELFTEST)/scan_engine.f,scan_shift_tb,$(SELFTEST)/scan_engine.log) )
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(PARTITION)/netlist.v > $(SELFTEST)/vt_netlist.v
 	! python3 scripts/vt_mix.py $(SELFTEST)/vt_netlist.v
 	$(call file_list,$(SELFTEST)/bist.f,$(CELLS) $(FAULTY_MODELS) $(PARTITION)/netlist.v tb/bist_netlist_tb.sv)

@@ -4,7 +4,7 @@
 
 source flow/juneau_lstm/setup.tcl
 source flow/lib/stage.tcl
-open_stage 3_pdn
+open_stage 3_scan
 
 set chip [ord::get_db_block]
 set dbu  [$chip getDefUnits]
@@ -118,6 +118,10 @@ puts "spine cells by column: $counts, left free: [expr {$spine_cells - [dict siz
 # ----------------------------------------------------------------------------
 # Ports are placed again next to their cells after a first placement.
 global_placement -density $place_density -skip_io
+
+# Scan chains stitched by the first placement
+source flow/juneau_lstm/scan_stitch.tcl
+
 place_pins -hor_layers {M4 M6} -ver_layers M5 \
     -exclude top:* -exclude bottom:* -exclude right:* -corner_avoidance 2
 global_placement -density $place_density -timing_driven

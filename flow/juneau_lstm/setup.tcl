@@ -157,3 +157,22 @@ set spine_rules {
     {\[(\d+)\]}                               1
 }
 
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Sixteen chains, each a segment of top flops ahead of two partition chains
+set scan_swap {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_enable      scan_en
+set scan_chains      16
+set scan_band        10.0
+set scan_port_buffer BUFx4_ASAP7_75t_L
+
+# The hold flops after each reset's asynchronous part are the first stages
+# of synchronizers, so no segment may end on them. A segment's last flop is
+# sought among its last 60 for one that drives no pin of its partition.
+set synchronizer_pattern {^u_clock_reset\.(core|reg)_hold}
+set scan_end_search      60
