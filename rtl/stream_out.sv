@@ -26,15 +26,21 @@ module stream_out (
     logic        write_pointer;
     logic        push;
     logic        pop;
+    logic [1:0]  count_held;
+    logic [1:0]  count_popped;
     logic [1:0]  count_next;
 
     // h_tready reaches only the pointer, count and valid flops, and the
     // entries never move. The beat shown is selected by the read pointer
     // flop, so h_tdata and h_tlast pass one multiplexer after their flops.
-    assign push       = fill_valid;
-    assign pop        = h_tvalid && h_tready;
-    assign fill_ready = count != 2'd2;
-    assign count_next = count + {1'b0, push} - {1'b0, pop};
+    // h_tready arrives late from outside and also needs hold padding, so it
+    // only selects between next states computed without it.
+    assign push         = fill_valid;
+    assign pop          = h_tvalid && h_tready;
+    assign fill_ready   = count != 2'd2;
+    assign count_held   = count + {1'b0, push};
+    assign count_popped = count_held - 2'd1;
+    assign count_next   = pop ? count_popped : count_held;
 
     // Entries
     always_ff @(posedge clk) begin
@@ -62,7 +68,7 @@ module stream_out (
             count         <= count_next;
             read_pointer  <= read_pointer ^ pop;
             write_pointer <= write_pointer ^ push;
-            h_tvalid      <= count_next != 2'd0;
+            h_tvalid      <= pop ? (count_popped != 2'd0) : (count_held != 2'd0);
         end
     end
 
