@@ -166,14 +166,23 @@ signoff: signoff-partition signoff-top signoff-checks
 signoff-partition: backend-partition
 	signoff run signoff/lstm_partition.toml -j 8 --out $(SIGNOFF_DIR)/lstm_partition
 
-signoff-top: signoff-partition views-top gds-top
+# The top is built against the copy of the routed partition's views, never
+# against the first abstract, which only serves synthesis in CI.
+TOP_AGAINST_PARTITION := BLOCK_VIEWS=build/juneau_lstm/partition_views
+
+.PHONY: top-on-partition
+top-on-partition: backend-partition
+	$(MAKE) views-top
+	$(MAKE) gds-top top-views $(TOP_AGAINST_PARTITION)
+
+signoff-top: signoff-partition top-on-partition
 	signoff run signoff/juneau_lstm.toml -j 8 --out $(SIGNOFF_DIR)/juneau_lstm
 
-signoff-checks: backend-partition gds-top
-	$(MAKE) check-partition checks check-top-floorplan flat-timing flat-ir
+signoff-checks: top-on-partition
+	$(MAKE) check-partition checks check-top-floorplan flat-timing flat-ir $(TOP_AGAINST_PARTITION)
 
 # GDS, LEF, Liberty, netlist, parasitics and constraints of both levels
-handoff: backend-partition gds-top
+handoff: top-on-partition
 	mkdir -p $(HANDOFF_DIR)/lstm_partition $(HANDOFF_DIR)/juneau_lstm
 	cp $(STAGE)/11_final.gds $(HANDOFF_DIR)/lstm_partition/lstm_partition.gds
 	cp $(STAGE)/11_final.v $(HANDOFF_DIR)/lstm_partition/lstm_partition.v
@@ -184,6 +193,9 @@ handoff: backend-partition gds-top
 	cp build/juneau_lstm/final.gds $(HANDOFF_DIR)/juneau_lstm/juneau_lstm.gds
 	cp build/juneau_lstm/final.v $(HANDOFF_DIR)/juneau_lstm/juneau_lstm.v
 	cp build/juneau_lstm/final.spef $(HANDOFF_DIR)/juneau_lstm/juneau_lstm.spef
+	cp build/juneau_lstm/views/juneau_lstm.lef build/juneau_lstm/views/juneau_lstm_SS.lib \
+	    build/juneau_lstm/views/juneau_lstm_TT.lib build/juneau_lstm/views/juneau_lstm_FF.lib \
+	    $(HANDOFF_DIR)/juneau_lstm/
 	cp sdc/juneau_lstm.sdc $(HANDOFF_DIR)/juneau_lstm/
 
 # ----------------------------------------------------------------------------

@@ -12,11 +12,28 @@
 set clock_layer       M5
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_tree_cells  {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_trunk_layers M6-M7
 set clock_max_skew    25
 set clock_max_slew    55
 set clock_slew_limit  60
 set setup_margin      10
 set hold_margin       10
+set eco_setup_margin  5
+set eco_hold_margin   3
+
+# Operating setup slack under which a path's nets and cells are held
+# untouched by the shift mode's hold repair (ps)
+set shift_guard       150
+
+# The clock trunk crosses the die from the west strip to the far partitions.
+# On M6 and M7, driven by the two largest buffers, it came 90 ps earlier at
+# SS than on M4 and up with the whole buffer list, and every port path pays
+# a tenth of that latency through the derates.
+proc set_top_layers {} {
+    global min_layer max_layer clock_trunk_layers
+    set_routing_layers -signal $min_layer-$max_layer -clock $clock_trunk_layers
+}
 
 # Ports that buffer_ports leaves out, and their buffer
 set unbuffered_ports {clk_scan scan_mode scan_en}
@@ -62,14 +79,26 @@ proc read_corners {corners} {
 # The clocks, and with them every port delay, go before the next mode is
 # read, and so do the exceptions on the ports and the test pins' levels,
 # since each mode sets its own.
+#
+# At the tree stage hold on the port paths is left unrepaired: on placement
+# wires the repair padded them by more than the setup budget allowed, so
+# they are repaired on global routes and again on extracted wires. The flow
+# alone sets this exception, never the constraints.
+set port_hold_deferred 0
+
 proc read_mode_constraints {mode} {
-    global sdc_file platform dont_use hold_cells clock_layer
+    global sdc_file platform dont_use hold_cells clock_layer port_hold_deferred
     delete_clock -all
     unset_path_exceptions -from [all_inputs]
+    unset_path_exceptions -hold -to [all_outputs]
     unset_case_analysis [get_ports {scan_mode scan_en}]
     set ::clock_tree_built 1
     set ::env(SIGNOFF_MODE) $mode
     read_sdc $sdc_file
+    if {$port_hold_deferred} {
+        set_false_path -hold -from [all_inputs -no_clocks]
+        set_false_path -hold -to [all_outputs]
+    }
     set_propagated_clock [all_clocks]
     source $platform/setRC.tcl
     set_wire_rc -clock -layer $clock_layer
@@ -195,8 +224,14 @@ proc balance_register_clock {parasitics} {
             }
         }
         if {$first eq ""} break
-        unset_dont_touch [get_cells [$first getName]]
-        remove_buffers [get_cells [$first getName]]
+        set name [$first getName]
+        unset_dont_touch [get_cells $name]
+        remove_buffers [get_cells $name]
+        if {[$chip findInst $name] ne "NULL"} {
+            set_dont_touch [get_cells $name]
+            puts "clk_reg delay: $name stays, the resizer keeps it"
+            break
+        }
         incr removed
         estimate_parasitics $parasitics
         set reg_mean [mean_register_arrival clk_reg SS]

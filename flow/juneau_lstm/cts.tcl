@@ -15,7 +15,8 @@ set_thread_count $threads
 read_corners {SS FF}
 read_db $build_dir/5_global_route.odb
 read_constraints
-set_layers
+set_top_layers
+set port_hold_deferred 1
 
 set chip [ord::get_db_block]
 set report_dir $build_dir/reports
@@ -59,7 +60,7 @@ foreach name $clock_mux_cells {
 # register tree is held back to the core tree's latency, because the two
 # clocks are timed as one synchronous pair.
 set_wire_rc -clock -layer $clock_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -tree_buf $clock_tree_cells \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -no_inverters
 detailed_placement
 

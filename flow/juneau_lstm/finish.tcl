@@ -1,5 +1,5 @@
 # ============================================================================
-# finish.tcl : juneau_lstm fill, final database and timing
+# finish.tcl : juneau_lstm fill, routed database and timing
 # ============================================================================
 
 source flow/juneau_lstm/setup.tcl
@@ -46,20 +46,21 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Final database
+# Routed database
 # ----------------------------------------------------------------------------
-# Written before extraction, which drops the router's patches.
-write_db  $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells [concat $fillers $tap_cell] $build_dir/final.v
+# Written before extraction, which drops the router's patches. The routed
+# ECO starts from it and writes the final database.
+write_db  $build_dir/9_routed.odb
+write_def $build_dir/9_routed.def
+write_verilog -remove_cells [concat $fillers $tap_cell] $build_dir/9_routed.v
 
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+write_spef $build_dir/9_routed.spef
+read_spef $build_dir/9_routed.spef
 
 # ----------------------------------------------------------------------------
 # Timing by mode and corner

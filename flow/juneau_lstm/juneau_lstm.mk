@@ -29,11 +29,40 @@ TOP_VIEWS    := $(if $(BLOCK_VIEWS),$(BLOCK_VIEWS)/lstm_partition.lef,$(TOP_ABST
 
 
 # ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# Each stage depends on a stamp of its committed inputs, whose date moves only
+# when their content changes, as in the partition's flow.
+TOP_STAMPS := $(TOP_BUILD)/stamps
+
+# top stamp rule: name, files
+define top_stamp
+$(TOP_STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(TOP_STAMPS); sha256sum $(2) > $$@.new; \
+	if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+TOP_BACKEND_FILES := $(TOP_SETUP) $(TOP_FLOW)/backend.tcl sdc/juneau_lstm.sdc
+
+$(eval $(call top_stamp,synth,$(TOP_SOURCES) sdc/juneau_lstm.sdc tools/synth_top.tcl $(TOP_FLOW)/setup.tcl))
+$(eval $(call top_stamp,floorplan,$(TOP_FLOW)/floorplan.tcl $(TOP_SETUP)))
+$(eval $(call top_stamp,pdn,$(TOP_FLOW)/pdn.tcl $(TOP_SETUP)))
+$(eval $(call top_stamp,scan,$(TOP_FLOW)/scan_swap.tcl $(TOP_SETUP) flow/lib/netlist.tcl))
+$(eval $(call top_stamp,place,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_SETUP) flow/lib/netlist.tcl sdc/juneau_lstm.sdc))
+$(eval $(call top_stamp,global_route,$(TOP_FLOW)/global_route.tcl $(TOP_SETUP) sdc/juneau_lstm.sdc))
+$(eval $(call top_stamp,cts,$(TOP_FLOW)/cts.tcl $(TOP_BACKEND_FILES)))
+$(eval $(call top_stamp,route,$(TOP_FLOW)/route.tcl $(TOP_BACKEND_FILES)))
+$(eval $(call top_stamp,clock_trim,$(TOP_FLOW)/clock_trim.tcl $(TOP_BACKEND_FILES)))
+$(eval $(call top_stamp,finish,$(TOP_FLOW)/finish.tcl $(TOP_BACKEND_FILES)))
+$(eval $(call top_stamp,eco,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_slew.tcl $(TOP_BACKEND_FILES)))
+$(eval $(call top_stamp,views,$(TOP_FLOW)/views.tcl sdc/juneau_lstm.sdc))
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: abstract-top abstract-placed-top synth-top floorplan-top pdn-top place-top \
         route-top ir-top clean-top views-top cts-top grt-top route-top-detail trim-top \
-        final-top gds-top eco-top
+        final-top gds-top top-views
 
 abstract-top:        $(TOP_ABSTRACT)
 abstract-placed-top: $(PLACED_VIEWS)/lstm_partition.lef
@@ -52,7 +81,7 @@ final-top:           $(TOP_BUILD)/final.def
 gds-top:             $(TOP_BUILD)/final.gds
 
 clean-top:
-	rm -f $(TOP_BUILD)/[1-8]_*.* $(TOP_BUILD)/final.* $(TOP_BUILD)/reports/*.rpt \
+	rm -f $(TOP_BUILD)/[1-9]_*.* $(TOP_BUILD)/final.* $(TOP_BUILD)/reports/*.rpt \
 	      $(TOP_BUILD)/sources_*.csv $(TOP_BUILD)/power_sources.toml $(TOP_BUILD)/clock_trim.txt
 
 # ----------------------------------------------------------------------------
@@ -66,20 +95,24 @@ $(PLACED_VIEWS)/lstm_partition.lef: $(PLACED_DB) $(TOP_ABSTRACT) $(TOP_FLOW)/abs
 	PLACED_DB=$(PLACED_DB) BLOCK_VIEWS=$(PLACED_VIEWS) \
 	    $(call layout,$(TOP_FLOW)/abstract_placed.tcl,$(TOP_BUILD)/logs/abstract_placed.log)
 
-$(TOP_BUILD)/1_synth.v: $(TOP_SOURCES) $(TOP_VIEWS) sdc/juneau_lstm.sdc tools/synth_top.tcl $(TOP_FLOW)/setup.tcl
+$(TOP_BUILD)/1_synth.v: $(TOP_VIEWS) $(TOP_STAMPS)/synth.sha
 	@mkdir -p $(TOP_BUILD)/logs
 	time $(call synthesize_top,$@,$(TOP_SOURCES))
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS) $(TOP_FLOW)/floorplan.tcl $(TOP_SETUP)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS) $(TOP_STAMPS)/floorplan.sha
 	time $(call layout,$(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/logs/2_floorplan.log)
 
-$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_SETUP)
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_STAMPS)/pdn.sha
 	time $(call layout,$(TOP_FLOW)/pdn.tcl,$(TOP_BUILD)/logs/3_pdn.log)
 
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_SETUP)
+# Scan flops swapped in after the grid, stitched by the first placement
+$(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_STAMPS)/scan.sha
+	time $(call layout,$(TOP_FLOW)/scan_swap.tcl,$(TOP_BUILD)/logs/3_scan.log)
+
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_scan.odb $(TOP_STAMPS)/place.sha
 	time $(call layout,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/logs/4_place.log)
 
-$(TOP_BUILD)/5_global_route.odb: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/global_route.tcl $(TOP_SETUP)
+$(TOP_BUILD)/5_global_route.odb: $(TOP_BUILD)/4_place.odb $(TOP_STAMPS)/global_route.sha
 	time $(call layout,$(TOP_FLOW)/global_route.tcl,$(TOP_BUILD)/logs/5_global_route.log)
 
 # Drop estimates: the grid alone, then with the placed top cells
@@ -97,57 +130,66 @@ $(TOP_BUILD)/reports/ir_%.rpt: $(TOP_BUILD)/%.odb $(TOP_FLOW)/ir.tcl $(TOP_SETUP
 PARTITION_BUILD := build/lstm_partition
 PARTITION_COPY  := $(TOP_BUILD)/partition_views
 
-views-top:
+PARTITION_OWN_VIEWS := $(PARTITION_BUILD)/views/lstm_partition.lef \
+                       $(foreach corner,SS TT FF,$(PARTITION_BUILD)/views/lstm_partition_$(corner).lib) \
+                       $(addprefix $(PARTITION_BUILD)/11_final.,gds v spef)
+
+views-top: $(PARTITION_COPY)/lstm_partition.lef
+
+$(PARTITION_COPY)/lstm_partition.lef: $(PARTITION_OWN_VIEWS) $(TOP_FLOW)/partition_views.py
 	python3 $(TOP_FLOW)/partition_views.py $(PARTITION_BUILD) $(PARTITION_COPY)
 
 # ----------------------------------------------------------------------------
 # Clock trees, routing and final database
 # ----------------------------------------------------------------------------
-TOP_BACKEND := $(TOP_SETUP) $(TOP_FLOW)/backend.tcl $(TOP_VIEWS)
 
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_global_route.odb $(TOP_FLOW)/cts.tcl $(TOP_BACKEND) sdc/juneau_lstm.sdc
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_global_route.odb $(TOP_VIEWS) $(TOP_STAMPS)/cts.sha
 	time $(call layout,$(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/logs/6_cts.log)
 
-$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/route.tcl $(TOP_BACKEND)
+$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_cts.odb $(TOP_STAMPS)/route.sha
 	time ROUTE_STEP=global $(call layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/logs/7_grt.log)
 
-$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb $(TOP_FLOW)/route.tcl $(TOP_BACKEND)
+$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb $(TOP_STAMPS)/route.sha
 	time ROUTE_STEP=detailed $(call layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/logs/8_route.log)
 
 # The register clock chain is trimmed on the extracted route by swapping
 # threshold voltages, so the final stage applies a list and routes nothing.
-$(TOP_BUILD)/clock_trim.txt: $(TOP_BUILD)/8_route.odb $(TOP_FLOW)/clock_trim.tcl $(TOP_BACKEND)
+$(TOP_BUILD)/clock_trim.txt: $(TOP_BUILD)/8_route.odb $(TOP_STAMPS)/clock_trim.sha
 	time $(call layout,$(TOP_FLOW)/clock_trim.tcl,$(TOP_BUILD)/logs/8_clock_trim.log)
 
-TOP_FINAL := $(addprefix $(TOP_BUILD)/final.,odb def v spef)
+TOP_ROUTED := $(addprefix $(TOP_BUILD)/9_routed.,odb def v spef)
+TOP_FINAL  := $(addprefix $(TOP_BUILD)/final.,odb def v spef)
 
-$(TOP_FINAL) &: $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/clock_trim.txt $(TOP_FLOW)/finish.tcl \
-                $(TOP_FLOW)/clock_slew.tcl $(TOP_BACKEND)
-	time $(call layout,$(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/logs/9_final.log)
-	time $(call layout,$(TOP_FLOW)/clock_slew.tcl,$(TOP_BUILD)/logs/9_final_slew.log)
+$(TOP_ROUTED) &: $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/clock_trim.txt $(TOP_STAMPS)/finish.sha
+	time $(call layout,$(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/logs/9_routed.log)
 
 # ----------------------------------------------------------------------------
 # Routed ECO
 # ----------------------------------------------------------------------------
-# The first ECO keeps the routed final files as route_final.*, so that the
-# stage can start again from them, and writes its result back as the final
-# files that sign-off reads. ECO_PARASITICS names the sign-off extraction of
-# the routed files, one SPEF a corner.
-ECO_PARASITICS ?= $(TOP_BUILD)/so_partial3/parasitics
+# Hold on the port paths, and what setup still misses, repaired on the
+# extracted routed database. Its result is the final database.
+$(TOP_FINAL) &: $(TOP_ROUTED) $(TOP_STAMPS)/eco.sha
+	time $(call layout,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/logs/10_eco.log)
+	time $(call layout,$(TOP_FLOW)/clock_slew.tcl,$(TOP_BUILD)/logs/10_eco_slew.log)
 
-$(TOP_BUILD)/route_final.odb:
-	cp $(TOP_BUILD)/final.odb $@
-	cp $(TOP_BUILD)/final.def $(TOP_BUILD)/route_final.def
+# ----------------------------------------------------------------------------
+# Views of the top
+# ----------------------------------------------------------------------------
+# Each Liberty corner is written in a session of its own, from the constraints
+# without a driving cell, which would otherwise be counted into every arc.
+TOP_OWN_VIEWS := $(TOP_BUILD)/views
 
-$(TOP_BUILD)/eco.def: $(TOP_BUILD)/route_final.odb $(TOP_FLOW)/eco.tcl $(TOP_BACKEND) \
-                      $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
-	time ECO_PARASITICS=$(ECO_PARASITICS) $(call layout,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/logs/11_eco.log)
+top-views: $(TOP_OWN_VIEWS)/juneau_lstm.lef $(foreach corner,SS TT FF,$(TOP_OWN_VIEWS)/juneau_lstm_$(corner).lib)
 
-# The merge runs here rather than through final.gds, whose rule would start
-# the flow again from the tree stage.
-eco-top: $(TOP_BUILD)/eco.def $(TOP_BUILD)/klayout/asap7.lyt $(PARTITION_GDS) $(TOP_FLOW)/merge_gds.py
-	for kind in odb def v spef; do cp $(TOP_BUILD)/eco.$$kind $(TOP_BUILD)/final.$$kind; done
-	time $(call merge_top_gds,$(TOP_BUILD)/final.def,$(TOP_BUILD)/final.gds)
+$(TOP_OWN_VIEWS)/juneau_lstm.sdc: $(TOP_STAMPS)/views.sha
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell sdc/juneau_lstm.sdc > $@
+
+$(TOP_OWN_VIEWS)/juneau_lstm.lef: $(TOP_BUILD)/final.odb $(TOP_STAMPS)/views.sha
+	time VIEW=lef $(call layout,$(TOP_FLOW)/views.tcl,$(TOP_BUILD)/logs/12_lef.log)
+
+$(TOP_OWN_VIEWS)/juneau_lstm_%.lib: $(TOP_BUILD)/final.spef $(TOP_OWN_VIEWS)/juneau_lstm.sdc
+	time VIEW=$* $(call layout,$(TOP_FLOW)/views.tcl,$(TOP_BUILD)/logs/12_lib_$*.log)
 
 # ----------------------------------------------------------------------------
 # GDS

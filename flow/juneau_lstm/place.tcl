@@ -122,7 +122,11 @@ global_placement -density $place_density -skip_io
 # Scan chains stitched by the first placement
 source flow/juneau_lstm/scan_stitch.tcl
 
-place_pins -hor_layers {M4 M6} -ver_layers M5 \
+foreach {patterns low high} $port_spans {
+    set names [lmap port [get_ports $patterns] { get_full_name $port }]
+    set_io_pin_constraint -pin_names $names -region left:$low-$high
+}
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance $port_pitch \
     -exclude top:* -exclude bottom:* -exclude right:* -corner_avoidance 2
 global_placement -density $place_density -timing_driven
 

@@ -16,8 +16,9 @@ set_thread_count [expr {$step eq "global" ? $threads : $route_threads}]
 # ----------------------------------------------------------------------------
 read_corners {SS FF}
 read_db $build_dir/[expr {$step eq "global" ? "6_cts" : "7_grt"}].odb
+source flow/juneau_lstm/hold_branches.tcl
 read_mode_constraints layout
-set_layers
+set_top_layers
 
 set chip [ord::get_db_block]
 set report_dir $build_dir/reports
@@ -47,17 +48,16 @@ if {$step eq "global"} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
     # Hold cells stay off SLVT, and the shift constraints time the scan links
-    # and the test clock on both trees.
-    set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+    # and the test clock on both trees. The port paths get their hold repair
+    # here too, the shift pass with the operating setup guarded, and what is
+    # left is padded on the branches with setup room (hold_branches.tcl).
     estimate_parasitics -global_routing
-    repair_timing -hold -hold_margin $hold_margin
-
-    read_mode_constraints shift
-    set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-    estimate_parasitics -global_routing
-    repair_timing -hold -hold_margin $hold_margin
-
-    read_mode_constraints layout
+    repair_hold_both_modes layout $hold_margin $shift_guard
+    foreach corner {FF SS} {
+        lassign [pad_hold_branches $corner $hold_margin 0.0] count left
+        puts "layout $corner: $count delay cells on branches, [llength $left] misses left"
+        foreach miss $left { puts "  $miss" }
+    }
     detailed_placement
     check_placement -verbose
 

@@ -94,6 +94,18 @@ set block_m6_space  0.096
 set block_m6_pitch  5.4
 set block_m6_offset 0.513
 
+# West-edge spans of the stream ports (um from the die's lower edge), and
+# the least distance between pins of a layer (um). Left to follow their
+# cells, the x and weight ports and the scan inputs stood within 62 um
+# beside the spine, one every 0.29 um, and the hold cells of their paths
+# crowded that part of the strip past what the router could close in the
+# routed ECO.
+set port_pitch 1.2
+set port_spans {
+    {x_tvalid x_tready x_tlast x_tdata[*]}       95.0 160.0
+    {wt_tvalid wt_tready wt_tlast wt_tdata[*]}  170.0 300.0
+}
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
