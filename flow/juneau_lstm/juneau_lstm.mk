@@ -25,6 +25,13 @@ TOP_SOURCES := rtl/clock_gate.sv rtl/clock_mux.sv rtl/reset_synchronizer.sv \
 TOP_ABSTRACT := $(TOP_BUILD)/abstract/lstm_partition.lef
 PLACED_DB    ?= build/lstm_partition/7_placed.odb
 PLACED_VIEWS := $(TOP_BUILD)/abstract_placed
+# Once the copy of the routed partition's views exists, it is the default,
+# so that no later make (a check that needs the final database, say)
+# rebuilds the top against the first abstract.
+BLOCK_VIEWS  ?= $(wildcard $(TOP_BUILD)/partition_views)
+ifneq ($(BLOCK_VIEWS),)
+export BLOCK_VIEWS
+endif
 TOP_VIEWS    := $(if $(BLOCK_VIEWS),$(BLOCK_VIEWS)/lstm_partition.lef,$(TOP_ABSTRACT))
 
 
