@@ -4,14 +4,14 @@
 include = "signoff/juneau_lstm.limits.toml"
 design  = "designs/juneau_lstm.json"
 
+# clk_reg is divided by two from clk_core outside the engine, with aligned
+# rising edges.
+related_clocks = [["clk_core", "clk_reg"]]
+
 # The partition's views and GDS: the copy that the top flow takes from the
 # partition build and routes against (make views-top).
 [vars]
 partition_views = "build/juneau_lstm/partition_views"
-
-# clk_reg is divided by two from clk_core outside the engine, with aligned
-# rising edges.
-related_clocks = [["clk_core", "clk_reg"]]
 
 [files]
 synth = "build/juneau_lstm/1_synth.v"
@@ -68,6 +68,22 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 module = "bist_control"
 text   = ["end else if (request_dropped && partition_done == 8'd0) begin"]
 reason = "a defensive wait: the 16-cycle release delay outlasts both the register block's withdrawal of the request and the spine's depth, so the condition already holds when the count ends"
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]"]
+reason = "registers stand at 4-byte aligned addresses and the low two address bits are ignored (interface, section 5.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_wdata[6]", "csr_wdata[7]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]",
+          "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]",
+          "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]",
+          "csr_wdata[30]", "csr_wdata[31]", "csr_wstrb[2]", "csr_wstrb[3]"]
+reason = "no writable field holds bit 6, 7 or 14 to 31 of any register (interface, section 5.2), so these data bits and the strobes of bytes 2 and 3 select nothing"
 
 # ----------------------------------------------------------------------------
 # Resets
