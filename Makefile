@@ -211,3 +211,14 @@ check-reset-structure: synth-top
 	sed 's/DFFHQNx1_ASAP7_75t_L \\u_clock_reset.core_hold\$$_DFF_P_  (/DFFASRHQNx1_ASAP7_75t_L \\u_clock_reset.core_hold$$_DFF_P_  (\n    .RESETN(1'"'"'b1),/' \
 	    $(RESET_NETLIST) > build/juneau_lstm/reset_structure_fault.v
 	! python3 scripts/check_reset_structure.py build/juneau_lstm/reset_structure_fault.v
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# The layout pictures of the documents, drawn from each level's GDS with
+# metals M3 to M7 and the cell outlines (layer 235).
+PICTURE_LAYERS := 30/0,40/0,50/0,60/0,70/0,235/0
+
+.PHONY: pictures
+pictures:
+	$(PYTHON_EXE) scripts/render_gds.py build/juneau_lstm/final.gds doc/images/juneau_lstm.png 1600 502 $(PICTURE_LAYERS)
