@@ -179,7 +179,7 @@ signoff-top: signoff-partition top-on-partition
 	signoff run signoff/juneau_lstm.toml -j 8 --out $(SIGNOFF_DIR)/juneau_lstm
 
 signoff-checks: top-on-partition
-	$(MAKE) check-partition checks check-top-floorplan flat-timing flat-ir $(TOP_AGAINST_PARTITION)
+	$(MAKE) check-partition checks check-top-floorplan check-top-wells flat-timing flat-ir $(TOP_AGAINST_PARTITION)
 
 # GDS, LEF, Liberty, netlist, parasitics and constraints of both levels
 handoff: top-on-partition

@@ -18,7 +18,7 @@ FLAT_STA      := sta -no_init -no_splash -exit -threads 4
 # Each timing run takes a few GB and four threads: one at a time.
 .NOTPARALLEL: flat-timing flat-ir
 
-.PHONY: flat-timing flat-ir partition-feeds check-top-floorplan \
+.PHONY: flat-timing flat-ir partition-feeds check-top-floorplan check-top-wells \
         flat-selftest clean-flat
 
 # ----------------------------------------------------------------------------
@@ -115,12 +115,23 @@ check-top-floorplan: $(FLAT_TOP_DEF) $(FLAT_PARTITION_DEF) scripts/check_top_flo
 	    --lef $(FLAT_CELL_LEFS) $(FLAT_MEMORY_LEFS)
 
 # ----------------------------------------------------------------------------
+# Wells of the top's own rows
+# ----------------------------------------------------------------------------
+# Stands in for the sign-off command's lvs wells item at the top, which
+# counts the n-wells inside the partitions but none of their taps.
+FLAT_TOP_GDS ?= build/juneau_lstm/final.gds
+
+check-top-wells: $(FLAT_TOP_GDS) $(FLAT_TOP_DEF) scripts/top_wells.py
+	$(PYTHON_EXE) scripts/top_wells.py $(FLAT_TOP_GDS) $(FLAT_TOP_DEF)
+
+# ----------------------------------------------------------------------------
 # Checks on bad inputs
 # ----------------------------------------------------------------------------
 # Each must fail: the top with one partition of the upper row unmirrored and
 # one vector port moved off the west edge, a drop figure missing, one not
 # run and a sum over the limit, one partition moved off the M7 pitch, a
-# sign-off feed list short of one row, and
+# sign-off feed list short of one row, the top with every second tap left
+# out, and
 # flat timing summaries with a negative slack or a figure cut off. The floorplan checks named must be among those that fail.
 FLAT_SELFTEST := $(FLAT)/selftest
 
@@ -144,6 +155,7 @@ flat-selftest: $(FLAT_TOP_DEF) $(FLAT_PARTITION_DEF)
 	sed '/^sources.VDD = \[/{n;d}' signoff/lstm_partition.toml > $(FLAT_SELFTEST)/short_sources.toml
 	! python3 scripts/partition_feeds.py --top-def $(FLAT_TOP_DEF) --partition-def $(FLAT_PARTITION_DEF) \
 	    --out $(FLAT_SELFTEST)/feeds --expect $(FLAT_SELFTEST)/short_sources.toml
+	! $(PYTHON_EXE) scripts/top_wells.py $(FLAT_TOP_GDS) $(FLAT_TOP_DEF) --drop-taps 2
 	printf 'setup_wns 12.5\nhold_wns -0.4\n' > $(FLAT_SELFTEST)/negative.summary
 	printf 'setup_wns 12.5\nhold_wns\n' > $(FLAT_SELFTEST)/cut.summary
 	! $(call flat_judge,$(FLAT_SELFTEST)/negative.summary,1)
