@@ -61,12 +61,19 @@ global_route -start_incremental
 # Setup, then what hold still misses
 # ----------------------------------------------------------------------------
 # The port paths had their hold repair on global routes; on extracted wires
-# setup goes first, by sizing and repeaters, so that the hold repair that
+# the electrical limits and then setup go first, by sizing and repeaters, so that the hold repair that
 # follows keeps the setup slack that is there. What that leaves in
 # operation is padded on the branch of each path with setup room, down to
 # no setup margin at all (hold_branches.tcl).
 source flow/juneau_lstm/hold_branches.tcl
 
+# Slew and load limits first. The scan enable's tree is constant under the
+# case analysis of either mode, so its slews are repaired with the test pins
+# free: on extracted wires a branch of it read 342 ps at SS, over the cells'
+# 320 ps limit, which the sign-off's electrical check holds it to.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin 10
+read_mode_constraints func
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 summary "func, setup repaired"
 repair_hold_both_modes func $eco_hold_margin $shift_guard

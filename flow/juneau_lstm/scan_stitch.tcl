@@ -147,9 +147,11 @@ foreach pass {column all} {
 # ----------------------------------------------------------------------------
 # Order
 # ----------------------------------------------------------------------------
-# A segment is cut across its longer side into slices of the band width and
-# walked as a snake, slice by slice, towards its partition pin, so that it
-# ends next to the pin.
+# A segment follows its partition chains: it starts at the output of the
+# last one and ends at the chain's scan output port, so that the partitions'
+# scan inputs keep the ports that the RTL gives them. It is cut across its
+# longer side into slices of the band width and walked as a snake, slice by
+# slice, towards the port, so that it ends next to the port.
 proc snake {flops pin_x pin_y band} {
     set xs [lmap flop $flops { lindex $flop 1 }]
     set ys [lmap flop $flops { lindex $flop 2 }]
@@ -182,23 +184,8 @@ proc snake {flops pin_x pin_y band} {
     return [lmap item $keyed { lindex $item 0 }]
 }
 
-# No synchronizer's first stage may end a segment. Nor should a flop that
-# already drives a pin of the partition that the segment enters, alone or
-# through buffers and inverters, because the partition's timing view would
-# take the two pins as switching together. The last flop that may end the
-# segment is moved to the end, from among the last few for the second rule.
-proc drives_partition {net partition depth} {
-    if {$net eq "NULL" || $depth > 4} { return 0 }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {$inst eq $partition} { return 1 }
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
-        if {[drives_partition [[$inst findITerm Y] getNet] $partition [expr {$depth + 1}]]} { return 1 }
-    }
-    return 0
-}
-
+# No synchronizer's first stage may end a segment: the last flop that may
+# end it is moved to the end.
 proc move_to_end {members index} {
     set flop [lindex $members $index]
     return [concat [lreplace $members $index $index] [list $flop]]
@@ -206,38 +193,25 @@ proc move_to_end {members index} {
 
 set band [expr {round($scan_band * $dbu)}]
 set chains {}
-set shared_ends {}
 dict for {chain pins} $chain_pins {
-    set start [lindex $pins 0]
-    set partition [$start getInst]
-    lassign [pin_centre $start] pin_x pin_y
-    set members [snake [dict get $segments $chain] $pin_x $pin_y $band]
+    set out_port [$chip findBTerm "scan_out\[$chain\]"]
+    set box [[lindex [$out_port getBPins] 0] getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set members [snake [dict get $segments $chain] $port_x $port_y $band]
 
     set last [llength $members]
     while {[incr last -1] >= 0 && [regexp $synchronizer_pattern [[lindex $members $last] getName]]} {}
     if {$last < 0} { error "chain $chain holds only synchronizer stages" }
-    set members [move_to_end $members $last]
-
-    set last [llength $members]
-    set first [expr {max(0, $last - $scan_end_search)}]
-    while {[incr last -1] >= $first} {
-        set flop [lindex $members $last]
-        if {[regexp $synchronizer_pattern [$flop getName]]} continue
-        if {![drives_partition [[$flop findITerm QN] getNet] $partition 0]} break
-    }
-    if {$last >= $first} {
-        set members [move_to_end $members $last]
-    } else {
-        lappend shared_ends $chain
-    }
-    dict set chains $chain $members
+    dict set chains $chain [move_to_end $members $last]
 }
 
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
-# Each chain starts and ends at a port buffer, placed inside its west-edge
-# pin. The RTL ties the scan outputs low, so their tie cells go.
+# The segment takes the last partition chain's output, which the RTL leaves
+# open, and ends at a buffer placed inside the west-edge scan output pin.
+# The RTL ties the scan outputs low, so their tie cells go.
 proc place_at_port {inst port} {
     set box [[lindex [$port getBPins] 0] getBBox]
     $inst setLocation [$box xMax] [$box yMin]
@@ -246,18 +220,15 @@ proc place_at_port {inst port} {
 
 dict for {chain members} $chains {
     lassign [dict get $chain_pins $chain] start end
-    set in_port  [$chip findBTerm "scan_in\[$chain\]"]
     set out_port [$chip findBTerm "scan_out\[$chain\]"]
     set out_net  [$out_port getNet]
     remove_tie $out_net [lindex $tie_low 0]
 
-    set head     [odb::dbInst_create $chip $scan_buffer "scan_in_buffer_$chain"]
-    set head_net [odb::dbNet_create $chip "scan_chain_${chain}_head"]
-    connect_pin $head A [$in_port getNet]
-    connect_pin $head Y $head_net
-    place_at_port $head $in_port
-
-    set previous $head_net
+    set previous [$end getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $chip "scan_chain_${chain}_head"]
+        connect_pin [$end getInst] [[$end getMTerm] getName] $previous
+    }
     foreach flop $members {
         connect_pin $flop SI $previous
         set previous [[$flop findITerm QN] getNet]
@@ -266,15 +237,8 @@ dict for {chain members} $chains {
             connect_pin $flop QN $previous
         }
     }
-    connect_pin [$start getInst] [[$start getMTerm] getName] $previous
-
-    set end_net [$end getNet]
-    if {$end_net eq "NULL"} {
-        set end_net [odb::dbNet_create $chip "scan_chain_${chain}_tail"]
-        connect_pin [$end getInst] [[$end getMTerm] getName] $end_net
-    }
     set tail [odb::dbInst_create $chip $scan_buffer "scan_out_buffer_$chain"]
-    connect_pin $tail A $end_net
+    connect_pin $tail A $previous
     connect_pin $tail Y $out_net
     place_at_port $tail $out_port
 }
@@ -290,7 +254,9 @@ set total 0
 dict for {chain members} $chains {
     lassign [dict get $chain_pins $chain] start end names
     set last [lindex $members end]
-    lassign [pin_centre $start] pin_x pin_y
+    set box [[lindex [[$chip findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     lassign [$last getLocation] x y
     set distance [expr {double(abs($pin_x - $x) + abs($pin_y - $y)) / $dbu}]
     lappend names "[[$end getInst] getName]/[[$end getMTerm] getName]"
@@ -298,10 +264,7 @@ dict for {chain members} $chains {
         [string range [$last getName] 0 31] [join $names " "]]
     incr total [llength $members]
 }
-puts $report "total $total top flops on $scan_chains chains"
-if {[llength $shared_ends]} {
-    puts $report "chains whose last top flop also drives their partition: [join $shared_ends {, }]"
-}
+puts $report "total $total top flops on $scan_chains chains, each after its partition chains"
 close $report
 puts "scan stitch: $total top flops on $scan_chains chains, report $report_file"
 global_connect

@@ -172,7 +172,7 @@ set spine_rules {
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# Sixteen chains, each a segment of top flops ahead of two partition chains
+# Sixteen chains, each two partition chains and then a segment of top flops
 set scan_swap {
     DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
     DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
@@ -184,7 +184,5 @@ set scan_band        10.0
 set scan_port_buffer BUFx4_ASAP7_75t_L
 
 # The hold flops after each reset's asynchronous part are the first stages
-# of synchronizers, so no segment may end on them. A segment's last flop is
-# sought among its last 60 for one that drives no pin of its partition.
+# of synchronizers, so no segment may end on them.
 set synchronizer_pattern {^u_clock_reset\.(core|reg)_hold}
-set scan_end_search      60
