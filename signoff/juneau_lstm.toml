@@ -99,9 +99,9 @@ reason = "outside reset pins, asserted asynchronously and released through two-f
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_partition_*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; each partition's chain inputs then take the end of a top segment instead of a scan port"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, each top segment after its partition chains and ending at its scan output"
 
 # ----------------------------------------------------------------------------
 # Power
