@@ -966,3 +966,9 @@ mutant and coverage checks passed on both levels and the layout runs had
 called for their RTL changes (the h output buffer and the assertions' reset
 guard). A later change to ``rtl/`` needs a reason from a report, a review or
 a failing test, named in its commit.
+
+One change followed: in ``stream_out``, ``h_tready`` only selects between
+next states computed without it (commit 20d725c), because the routed top
+of run top_backend_4 reported a hold miss of 43 ps at FF on a path from
+``h_tready`` that had only 10 ps of setup at SS. The function is
+unchanged, and the top's bench, coverage and mutant checks pass on it.
