@@ -6,6 +6,9 @@
 
 include tools/tools.mk
 
+# With no target, make builds both levels and their hand-off views.
+.DEFAULT_GOAL := handoff
+
 SHELL      := /bin/bash
 TIMEFORMAT := %R s
 .DELETE_ON_ERROR:
