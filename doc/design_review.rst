@@ -65,11 +65,11 @@ B1  The spine's west end carries over  high     Timed buses registered at  top g
     Repeated M2 is too slow at that             repeaters in the top's     path)
     length, and M4 and M6 lose tracks           estimate.
     to the supply.
-B2  One bump per rail per about 5,200  medium   Split of 2.0% for the top  grid-only top IR  open
+B2  One bump per rail per about 5,200  medium   Split of 2.0% for the top  grid-only top IR  closed
     um2 and 0.88 W/mm2 from the SRAMs           and 0.4% for a partition   run with the SRAM
     alone put the top near 1.7% at 1.0          at 1.0 times peak (2.5%    powers and the
-    times peak, against a share of              and 0.5% at 1.25 times),   real bumps
-    1.8%, before any logic.                     both at SS.
+    times peak, against a share of              and 0.5% at 1.25 times),   real bumps; top
+    1.8%, before any logic.                     both at SS.                sign-off 1
 B3  The 1,968 macro inputs need 50 ps  medium   Outline sized with them    partition         closed
     of hold at every corner and scan            (about 241 x 151 um),      placement run
     shift needs hold repair, about              macro clock pins on the    (hold buffer
@@ -94,12 +94,14 @@ C3  With h stalled three timesteps are medium   h beat count latched at    reset
     register reset changed the beat
     count of an h vector still being
     sent.
-C4  The partition analysis feeds each  medium   Partition IR run fed only  partition IR run, open
-    M6 strap along its whole length             at the M7 crossings, flat  flat IR run
-    and the top analysis stops at the           IR run through the top
-    partition pins. The drop along M6           against 2.4% (section
-    between the top's M7 crossings is           10.4).
-    in neither share.
+C4  The partition analysis feeds each  medium   Partition IR run fed only  partition IR run, closed
+    M6 strap along its whole length             at the M7 crossings, one   flat IR run
+    and the top analysis stops at the           crossing pattern for all
+    partition pins. The drop along M6           eight partitions, flat
+    between the top's M7 crossings is           drop as the sum of both
+    in neither share.                           shares at 1.25 x peak
+                                                against 3% (section
+                                                10.4).
 === ================================== ======== ========================== ================= =======
 
 A fault is closed when its covering run has passed. Every named testbench
@@ -109,18 +111,20 @@ recorded in the repository's run table.
 * B1: the top's global route against the partition's views (runs top_gr1
   and top_gr2) left 162 and 363 tracks over the reduced capacity, all with
   free tracks, and the longest spine path (781 um) met timing after repair.
-* B2 stays open. The grid-only run (top_ir_1) gave 0.93% with 54 mW a
-  partition, but the partition's sign-off gives 102.6 mW at peak, memories
-  counted from both their Liberty views and the SRAM powers, so the figure is
-  low. The top's drop at sign-off has not been run.
+* B2: the grid-only run (top_ir_1) gave 0.93% with 54 mW a partition. At
+  sign-off, at the peak power of the top's power check (826.7 mW) and with
+  the bumps of the checkerboard as the only sources, the top's drop is 1.03%
+  VDD and 1.17% VSS (top sign-off 1), within the 2.0% share.
 * B3: 2,360 hold cells and 54% utilization after repair (run p10).
 * C2: the reset_core run passes, and the structural check of the top's
   netlist (``make check-reset-structure``, in CI) finds two flops without
   asynchronous clear after the asynchronous part of each reset, and no
   asynchronous clear outside ``clock_reset``; it fails on a copy in which
   the first of those flops has one.
-* C4 stays open. With the top's M7 crossings of one partition column as its
-  only feed points, the partition's drop is 0.34% at sign-off (partition
-  sign-off 3), but two of the other three column patterns read 0.44% and
-  0.50% in the project's own analysis, and the flat drop through the top has
-  no trustworthy figure yet.
+* C4: the column pitch now holds 81 pitches of the M7 straps, so all eight
+  partitions meet the same crossings, and the feed script fails on a second
+  pattern or on a sign-off list that differs from the layout. Fed only at
+  those crossings, the partition's drop is 0.24% VDD and 0.27% VSS
+  (partition sign-off 4). The flat drop, the top's worse rail plus the
+  partition's at 1.25 times peak, is (1.168% + 0.267%) x 1.25 = 1.79%, within
+  3% (``make flat-ir`` on top sign-off 1 and partition sign-off 4).

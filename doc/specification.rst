@@ -661,7 +661,9 @@ Partition   Row    Orient   Lower left (um)
 =========== ====== ======== =========================
 
 Here ``c = p mod 4``. The bottom row faces north and the mirrored top row
-faces south, so both face the 12.15 um spine between them. The column pitch
+faces south, so both face the 12.15 um spine between them: the spine snaps
+up to whole rows and stands 0.15 um over the 12 um channel limit, an open
+item. The column pitch
 of 246.24 um is a multiple of the 0.432 um step of the site and the M5 pin
 track, and holds exactly 81 pitches of the M7 straps (3.04 um), so every
 partition meets the same M7 crossings. The gaps between partitions in a row
@@ -693,7 +695,8 @@ top       M9     vertical   straps under the bumps, power only
 The top routes signals up to M7. Over a partition, no point of an M6 strap
 lies more than 1.52 um from a crossing of its net. At the 6.25 um pitch of
 the first grid the four columns met the M7 straps at four offsets, and the
-partition's drop read 0.34% to 0.50% depending on the column.
+partition's drop read 0.34% to 0.50% depending on the column; at 3.04 um
+every partition reads 0.24% VDD and 0.27% VSS (partition sign-off 4).
 
 VDD and VSS bumps alternate in a
 checkerboard at 50 um pitch, the first at (25, 25) um from the die's lower

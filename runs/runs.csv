@@ -22,3 +22,8 @@ top_be3,2026-12-21,7b1e5af,top routed rebuilt partition slew 55 clock trim (part
 ir1,2026-12-21,abe7af4,final routed partition (committed grid; crossing feeds: VDD 3.32% VSS 1.15%),35.7,0.0,7.3,3,0,4647,28771
 ir2,2026-12-21,0507d3d,final routed partition (dense grid; crossing feeds: VDD 0.27% VSS 0.34%),5.7,0.0,3.4,23,0,4640,28884
 top_eco1,2026-12-21,6b5c008,top routed ECO hold cells off port paths (partial sign-off),-94.6,-3516,9.4,n/a,0,n/a,n/a
+ir3,2026-12-21,745fced,final routed partition (one crossing pattern for all eight; VDD 0.24% VSS 0.27%),5.7,0.0,3.4,3,0,4640,28884
+top_be4,2026-12-21,745fced,top routed with scan and M6-M7 clock trunk (unguarded shift hold pass),-100.6,-4520,9.6,n/a,0,n/a,n/a
+top_be5,2026-12-21,8c0c496,top routed with spread stream ports and port hold on global routes,-25.4,-792.5,-14.5,2776,0,n/a,n/a
+top_be6,2026-12-21,3ce0f28,top routed with scan segments after the partition chains,-2.0,-2.0,-14.5,1962,0,n/a,n/a
+top_be7,2026-12-21,5dd17e7,top trial with the spine snapped down to 11.88 um (not kept),-74.7,-1062.8,-21.5,12495,0,n/a,n/a
