@@ -74,14 +74,19 @@ Failing items
 
 * slack: hold on the direct port paths only, as ``signoff/pending`` gives
   it. Setup passes at every corner in both modes.
-* drc V6.S.1-2-3: 113,434 markers in the top's grid via arrays between M6
-  and M7 in the west strip (55,501) and the spine (56,673), with 1,260 in
-  the gaps: the cut pitch of those arrays at the 3.04 um M7 pitch. Not yet
-  mended.
+* drc V6.S.1-2-3: 113,434 markers in the west strip (55,501), the spine
+  (56,673) and the gaps (1,260). They are the V6 cuts of the grid's stacked
+  connection from the M2 rails to M7 (``add_pdn_connect -layers {M2 M7}``):
+  32 nm cuts at a 66 nm pitch, 34 nm apart where the rule asks 45 nm. The
+  partitions' M6-M7 connection sets its own cut pitch; this one does not.
+  Not yet mended.
 * drc M4.W.3: 33,757 markers, all inside the partitions (3,100 to 4,990
-  each), in pairs 0.2 um apart every 1.4 um over the memory rows. The
-  partition's own runs checked a fifth of its windows and found none. The
-  cause was not traced.
+  each), on the edges of the M5 straps over the memories. They are the M4
+  of the partition grid's V4 via arrays (``VIA_via4_5_216_96``) that join
+  those straps to the memories' M4 supply pins: 96 nm tall, four times the
+  minimum width, an even multiple that the rule bars. The partition's own
+  runs check a fifth of its windows and found none. Mending it changes the
+  partition's grid.
 * levels, record: the run read the list of open items as it stood at its
   start, whose rows for these two checks no longer applied (nothing failed
   under them); both rows are removed.
