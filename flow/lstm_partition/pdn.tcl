@@ -39,12 +39,74 @@ dict for {memory straps} $memory_straps {
         -halo $memory_halo
     add_pdn_stripe -grid $memory -layer M5 -width $width -spacing [expr {$pitch / 2 - $width}] \
         -pitch $pitch -offset $offset
-    add_pdn_connect -grid $memory -layers {M4 M5}
+    add_pdn_connect -grid $memory -layers {M4 M5} -max_rows 1
     add_pdn_connect -grid $memory -layers {M5 M6}
 }
 
 pdngen
 global_connect
+
+# The memories' M4 supply stripes are 96 nm tall, and a V4 array that the
+# grid draws on one takes that height for its M4 shape. That shape stands
+# alone in the GDS (the memories have no layout of their own), and the deck
+# bars M4 heights that are even multiples of the minimum width (M4.W.3). The
+# arrays have one row of cuts, and each such via is drawn anew with the M4
+# enclosure of the largest odd multiple that fits inside the stripe. The
+# run then stops if any via of the grid still has an M4 shape of a barred
+# height.
+set block   [ord::get_db_block]
+set m4      [[ord::get_db_tech] findLayer $macro_pin_layer]
+set m4_min  [$m4 getWidth]
+proc m4_height {via} {
+    global m4
+    foreach shape [$via getBoxes] {
+        if {[$shape getTechLayer] eq $m4} { return [expr {[$shape yMax] - [$shape yMin]}] }
+    }
+    return 0
+}
+proc barred_height {height} {
+    global m4_min
+    return [expr {$height > 0 && $height % $m4_min == 0 && ($height / $m4_min) % 2 == 0}]
+}
+set redrawn {}
+foreach via [$block getVias] {
+    if {![barred_height [m4_height $via]] || ![$via hasParams]} continue
+    set params [$via getViaParams]
+    if {[$params getBottomLayer] ne $m4} continue
+    set rows   [$params getNumCutRows]
+    set array  [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing]}]
+    set height [expr {[m4_height $via] - $m4_min}]
+    if {$height < $array} continue
+    $params setYBottomEnclosure [expr {($height - $array) / 2}]
+    set odd [odb::dbVia_create $block "[$via getName]_m4_[expr {$height}]"]
+    $odd setViaParams $params
+    dict set redrawn $via $odd
+}
+set replaced 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || ![dict exists $redrawn [$box getBlockVia]]} continue
+            lassign [$box getViaXY] x y
+            set type [$box getWireShapeType]
+            set odd  [dict get $redrawn [$box getBlockVia]]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $odd $x $y $type
+            incr replaced
+        }
+    }
+}
+puts "V4 arrays drawn with an odd M4 height: $replaced"
+set barred {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+            if {[barred_height [m4_height [$box getBlockVia]]]} { lappend barred [[$box getBlockVia] getName] }
+        }
+    }
+}
+if {[llength $barred]} { error "grid vias with an M4 height barred by M4.W.3: [join [lsort -unique $barred] {, }]" }
 
 # The drop under a memory depends on the VDD strap over its centre, which a
 # change of strap width or pitch can shift away.
