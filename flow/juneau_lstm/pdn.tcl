@@ -46,7 +46,7 @@ add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch \
 add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch \
     -spacing [expr {$m9_pitch / 2.0 - $m9_width}] -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $m6_m7_cut
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut
 
