@@ -27,3 +27,4 @@ top_be4,2026-12-21,745fced,top routed with scan and M6-M7 clock trunk (unguarded
 top_be5,2026-12-21,8c0c496,top routed with spread stream ports and port hold on global routes,-25.4,-792.5,-14.5,2776,0,n/a,n/a
 top_be6,2026-12-21,3ce0f28,top routed with scan segments after the partition chains,-2.0,-2.0,-14.5,1962,0,n/a,n/a
 top_be7,2026-12-21,5dd17e7,top trial with the spine snapped down to 11.88 um (not kept),-74.7,-1062.8,-21.5,12495,0,n/a,n/a
+pso5,2026-12-21,5a436ac,final routed partition with one-row memory vias of 72 nm M4 (sign-off 5 PASS),41.0,0.0,6.8,40,0,4647,28897

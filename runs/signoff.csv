@@ -18,15 +18,15 @@ juneau_lstm,wire_length_um,499019
 lstm_partition,bench_peak_end_ns,25943
 lstm_partition,bench_peak_start_ns,18565.8
 lstm_partition,bench_timestep_cycles,4059
-lstm_partition,cell_area_um2,4640.19
+lstm_partition,cell_area_um2,4647.42
 lstm_partition,core_area_um2,19229.3
 lstm_partition,die_area_um2,36888.9
 lstm_partition,excepted_endpoints,0
 lstm_partition,exceptions,2
-lstm_partition,hold_slack_ns,0.003739
+lstm_partition,hold_slack_ns,0.006818
 lstm_partition,period_ns,0.9375
-lstm_partition,power_mw,102.642
-lstm_partition,setup_slack_ns,0.011216
+lstm_partition,power_mw,102.701
+lstm_partition,setup_slack_ns,0.04104
 lstm_partition,synth_cells,23707
 lstm_partition,timed_endpoints,29254
-lstm_partition,wire_length_um,350754
+lstm_partition,wire_length_um,351947
