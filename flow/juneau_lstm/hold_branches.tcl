@@ -43,7 +43,8 @@ proc repair_hold_both_modes {operating hold_margin slack_limit} {
 
 # ----------------------------------------------------------------------------
 # Branches
-# ---------------------------------------------------------------------------- A hold miss on a port path whose last gates are shared
+# ----------------------------------------------------------------------------
+# A hold miss on a port path whose last gates are shared
 # with a long path cannot be padded at its endpoint without a setup miss:
 # h_tready reaches the output stage's count both through one gate and through
 # five. Here each miss is padded before the load pin of its path that has the
