@@ -73,16 +73,44 @@ source /opt/signoff/sdc.tcl
 
 set resets [get_ports {rst_core_n rst_reg_n}]
 
+# Sign-off reads this file one corner a session and counts the budgets from
+# a register at that corner's mean arrival. The layout flow loads SS and FF
+# together, and the one register that at_mean_arrival then finds stands off
+# the mean at both. Where the flow sets reference_offsets, the late budgets
+# move by that register's offset from the mean at SS and the early ones by
+# its offset at FF, so that the flow times the ports as sign-off does.
+proc reference_offset {words corner} {
+    if {![info exists ::reference_offsets] || !$::reference_offsets} { return 0.0 }
+    set scenes [lmap scene [sta::scenes] {$scene name}]
+    set at [lsearch -exact $words -reference_pin]
+    if {[llength $scenes] < 2 || $at < 0 || $corner ni $scenes} { return 0.0 }
+    set clock [lindex $words [expr {[lsearch -exact $words -clock] + 1}]]
+    set pin [lindex $words [expr {$at + 1}]]
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    set head "($clock ^) r "
+    set start [string first $head $text]
+    if {$start < 0 || [scan [string range $text [expr {$start + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no arrival of $clock at its reference register at $corner"
+    }
+    return [expr {[mean_clock_arrival $clock $corner] - ($early + $late) / 2.0}]
+}
+
 if {$mode eq "shift"} {
     set scan [at_mean_arrival clk_scan]
+    set scan_late  [reference_offset $scan SS]
+    set scan_early [reference_offset $scan FF]
     set inputs [all_inputs -no_clocks]
-    set_input_delay  {*}$scan -max 4000 $inputs
-    set_input_delay  {*}$scan -min 0    $inputs
-    set_output_delay {*}$scan -max 4000 [all_outputs]
-    set_output_delay {*}$scan -min 0    [all_outputs]
+    set_input_delay  {*}$scan -max [expr {4000 + $scan_late}]  $inputs
+    set_input_delay  {*}$scan -min [expr {0 + $scan_early}]    $inputs
+    set_output_delay {*}$scan -max [expr {4000 - $scan_late}]  [all_outputs]
+    set_output_delay {*}$scan -min [expr {0 - $scan_early}]    [all_outputs]
 } else {
     set core      [at_mean_arrival clk_core]
     set registers [at_mean_arrival clk_reg]
+    set core_late       [reference_offset $core SS]
+    set core_early      [reference_offset $core FF]
+    set registers_late  [reference_offset $registers SS]
+    set registers_early [reference_offset $registers FF]
 
     set vector_in   [get_ports {x_tvalid x_tdata[*] x_tlast h_tready}]
     set vector_out  [get_ports {x_tready h_tvalid h_tdata[*] h_tlast}]
@@ -91,28 +119,28 @@ if {$mode eq "shift"} {
     set csr_in      [get_ports {csr_awvalid csr_awaddr[*] csr_wvalid csr_wdata[*] csr_wstrb[*] csr_bready csr_arvalid csr_araddr[*] csr_rready}]
     set csr_out     [get_ports {csr_awready csr_wready csr_bvalid csr_bresp[*] csr_arready csr_rvalid csr_rdata[*] csr_rresp[*] csr_irq}]
 
-    set_input_delay  {*}$core -max 610 $vector_in
-    set_input_delay  {*}$core -min 0   $vector_in
-    set_output_delay {*}$core -max 610 $vector_out
-    set_output_delay {*}$core -min 0   $vector_out
+    set_input_delay  {*}$core -max [expr {610 + $core_late}]  $vector_in
+    set_input_delay  {*}$core -min [expr {0 + $core_early}]   $vector_in
+    set_output_delay {*}$core -max [expr {610 - $core_late}]  $vector_out
+    set_output_delay {*}$core -min [expr {0 - $core_early}]   $vector_out
 
-    set_input_delay  {*}$core -max 420 $weight_in
-    set_input_delay  {*}$core -min 0   $weight_in
-    set_output_delay {*}$core -max 420 $weight_out
-    set_output_delay {*}$core -min 0   $weight_out
+    set_input_delay  {*}$core -max [expr {420 + $core_late}]  $weight_in
+    set_input_delay  {*}$core -min [expr {0 + $core_early}]   $weight_in
+    set_output_delay {*}$core -max [expr {420 - $core_late}]  $weight_out
+    set_output_delay {*}$core -min [expr {0 - $core_early}]   $weight_out
 
-    set_input_delay  {*}$registers -max 940 $csr_in
-    set_input_delay  {*}$registers -min 0   $csr_in
-    set_output_delay {*}$registers -max 940 $csr_out
-    set_output_delay {*}$registers -min 0   $csr_out
+    set_input_delay  {*}$registers -max [expr {940 + $registers_late}]  $csr_in
+    set_input_delay  {*}$registers -min [expr {0 + $registers_early}]   $csr_in
+    set_output_delay {*}$registers -max [expr {940 - $registers_late}]  $csr_out
+    set_output_delay {*}$registers -min [expr {0 - $registers_early}]   $csr_out
 
     # The chain ends carry no data in operation: the tester drives scan_in
     # and reads scan_out in shift mode alone, so they get only a token
     # outside delay here and keep their hold checks.
-    set_output_delay {*}$core -max 20 [get_ports {scan_out[*]}]
-    set_output_delay {*}$core -min 0  [get_ports {scan_out[*]}]
-    set_input_delay  {*}$core -max 20 [get_ports {scan_in[*]}]
-    set_input_delay  {*}$core -min 0  [get_ports {scan_in[*]}]
+    set_output_delay {*}$core -max [expr {20 - $core_late}] [get_ports {scan_out[*]}]
+    set_output_delay {*}$core -min [expr {0 - $core_early}]  [get_ports {scan_out[*]}]
+    set_input_delay  {*}$core -max [expr {20 + $core_late}] [get_ports {scan_in[*]}]
+    set_input_delay  {*}$core -min [expr {0 + $core_early}]  [get_ports {scan_in[*]}]
 
     # The resets are asserted asynchronously and released through the
     # synchronizers, so they keep only a bound of one core period to reach

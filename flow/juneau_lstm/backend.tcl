@@ -46,6 +46,7 @@ set clock_mux_cells {
     u_clock_reset.u_reg_clock_mux.u_select  u_clock_reset.u_reg_clock_mux.u_invert
 }
 set register_clock_mux   u_clock_reset.u_reg_clock_mux.u_select
+set core_clock_mux       u_clock_reset.u_core_clock_mux.u_select
 set clock_delay_cell     BUFx4_ASAP7_75t_L
 set clock_delay_step     10
 set clock_delay_limit    80
@@ -94,6 +95,7 @@ proc read_mode_constraints {mode} {
     unset_case_analysis [get_ports {scan_mode scan_en}]
     set ::clock_tree_built 1
     set ::env(SIGNOFF_MODE) $mode
+    set ::reference_offsets 1
     read_sdc $sdc_file
     if {$port_hold_deferred} {
         set_false_path -hold -from [all_inputs -no_clocks]
