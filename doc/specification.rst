@@ -514,6 +514,18 @@ it. clk_scan is asynchronous to both. The macro clock pins hang on the
 register tree, not on a tree of their own, to keep the hold at the macro
 inputs small.
 
+At the top, the registers that capture the vector and weight inputs are
+clocked from a branch of their own. It leaves the core tree at the latest
+net that all of them share and that the clock reaches by 200 ps at FF, and
+runs through a short chain of buffers whose mix of threshold voltages sets
+its delay at SS and at FF apart. The chain is set so that these registers
+are clocked about 15 ps after the mean arrival at SS and at the mean at FF,
+well inside the 5% port skew allowed. The tree builder alone clocks them,
+beside the clock port, through wire-heavy branches that come out early at
+SS and late at FF, which is the wrong way for both the setup and the hold
+of an input path (section 10.2). A register that also starts an output
+path with less than 50 ps of setup slack stays on the core tree.
+
 8.2 Modes
 ---------
 
@@ -738,7 +750,16 @@ scan shift      clk_scan  10,000       4,000        5,972
 
 About 300 ps leaves room for a pin wire and a flop's setup only, so every
 vector and weight input goes straight to a flop and every such output, ready included, comes
-straight from one. A partition's inputs are registered at its pins and its
+straight from one.
+
+Each budget counts from one reference register, whose clock path the 5%
+derates lengthen or shorten against the capturing register's with no
+reconvergence credit. At a latency of about 700 ps at SS and 470 ps at FF
+this costs an input path about 70 ps of its setup and 47 ps of its hold, so
+a direct input keeps a window of only a few tens of picoseconds between its
+setup at SS and its hold at FF. The delay cells that repair its hold are
+2.5 times slower at SS than at FF and use up the window quickly, which is
+why the input registers get their own clock branch (section 8.1). A partition's inputs are registered at its pins and its
 outputs come from flops, so every spine path runs from flop to flop.
 
 10.3 Spine

@@ -6,14 +6,16 @@
 # extracted. Its cells are swapped between threshold voltages, which share
 # one layout, so the wires stay as routed. The swaps go to a list that the
 # final stage applies, because extraction drops the router's patches from
-# the database it runs on.
+# the database it runs on. The chain of the input port registers' branch
+# is trimmed the same way, at SS and FF.
 
 source flow/juneau_lstm/setup.tcl
 source flow/lib/stage.tcl
 source flow/juneau_lstm/backend.tcl
+source flow/juneau_lstm/port_clock.tcl
 
 set_thread_count $threads
-read_corners {SS}
+read_corners {SS FF}
 read_db $build_dir/8_route.odb
 
 set chip [ord::get_db_block]
@@ -25,7 +27,8 @@ set db   [ord::get_db]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/8_route_trim.spef
-read_spef $build_dir/8_route_trim.spef
+read_spef -corner SS $build_dir/8_route_trim.spef
+read_spef -corner FF $build_dir/8_route_trim.spef
 read_mode_constraints func
 
 # ----------------------------------------------------------------------------
@@ -79,6 +82,13 @@ foreach inst $chain {
     set reg_mean $new_mean
     lappend swaps [list [$inst getName] $new_name]
 }
+
+# ----------------------------------------------------------------------------
+# Port register branch
+# ----------------------------------------------------------------------------
+# The chain's mix is set again on the extracted wires (port_clock.tcl).
+file delete $build_dir/reports/8_port_clock.rpt
+lappend swaps {*}[port_clock_trim "" $build_dir/reports/8_port_clock.rpt "extracted route"]
 
 # ----------------------------------------------------------------------------
 # Swap list and report

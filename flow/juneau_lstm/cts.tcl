@@ -5,6 +5,8 @@
 source flow/juneau_lstm/setup.tcl
 source flow/lib/stage.tcl
 source flow/juneau_lstm/backend.tcl
+source flow/juneau_lstm/port_clock.tcl
+source flow/lib/netlist.tcl
 
 set_thread_count $threads
 
@@ -81,6 +83,17 @@ estimate_parasitics -placement
 report_clock_arrivals $report_dir/6_cts_clocks.rpt "after the register clock delay"
 
 # ----------------------------------------------------------------------------
+# Clock branch of the input port registers
+# ----------------------------------------------------------------------------
+# See port_clock.tcl: the registers that capture the operating inputs are
+# clocked after the mean at SS and before it at FF.
+file delete $report_dir/6_port_clock.rpt
+build_port_clock -placement $report_dir/6_port_clock.rpt
+detailed_placement
+estimate_parasitics -placement
+port_clock_report $report_dir/6_port_clock.rpt "after legalization" [port_clock_arrivals]
+
+# ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
 repair_design
@@ -111,5 +124,6 @@ puts "hold and repair cells added: [expr {[llength [$chip getInsts]] - $cells_be
 save_stage 6_cts
 report_stage 6_cts
 report_clock_arrivals $report_dir/6_cts_clocks.rpt "after repair"
+port_clock_report $report_dir/6_port_clock.rpt "after repair" [port_clock_arrivals]
 report_check_types -scenes SS -max_delay -min_delay >> $report_dir/6_cts.rpt
 report_check_types -scenes FF -max_delay -min_delay >> $report_dir/6_cts.rpt

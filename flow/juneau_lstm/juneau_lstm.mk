@@ -49,7 +49,7 @@ $(TOP_STAMPS)/$(1).sha: FORCE
 	if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 endef
 
-TOP_BACKEND_FILES := $(TOP_SETUP) $(TOP_FLOW)/backend.tcl sdc/juneau_lstm.sdc
+TOP_BACKEND_FILES := $(TOP_SETUP) $(TOP_FLOW)/backend.tcl $(TOP_FLOW)/port_clock.tcl flow/lib/netlist.tcl sdc/juneau_lstm.sdc
 
 $(eval $(call top_stamp,synth,$(TOP_SOURCES) sdc/juneau_lstm.sdc tools/synth_top.tcl $(TOP_FLOW)/setup.tcl))
 $(eval $(call top_stamp,floorplan,$(TOP_FLOW)/floorplan.tcl $(TOP_SETUP)))

@@ -7,6 +7,7 @@
 source flow/juneau_lstm/setup.tcl
 source flow/lib/stage.tcl
 source flow/juneau_lstm/backend.tcl
+source flow/juneau_lstm/port_clock.tcl
 
 set step $::env(ROUTE_STEP)
 set_thread_count [expr {$step eq "global" ? $threads : $route_threads}]
@@ -42,8 +43,12 @@ if {$step eq "global"} {
     # ------------------------------------------------------------------------
     # The register clock delay set at the tree stays. On global routes the
     # core tree read 100 ps later than extracted after detailed routing,
-    # where the two trees met within 20 ps at SS.
+    # where the two trees met within 20 ps at SS. The port registers'
+    # branch is set against the mean on these wires first, so that the
+    # port paths are repaired as they will stand, and again once extracted.
     estimate_parasitics -global_routing
+    file delete $report_dir/7_port_clock.rpt
+    port_clock_trim -global_routing $report_dir/7_port_clock.rpt "global routes"
     repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
@@ -70,6 +75,7 @@ if {$step eq "global"} {
     save_stage 7_grt
     report_stage 7_grt
     report_clock_arrivals $report_dir/7_grt_clocks.rpt "on global routes"
+    port_clock_report $report_dir/7_port_clock.rpt "after repair" [port_clock_arrivals]
     report_wire_length -summary -global_route >> $report_dir/7_grt.rpt
 } else {
     # ------------------------------------------------------------------------
