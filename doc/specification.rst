@@ -923,12 +923,15 @@ Run                       What it shows
                           a BIST on clk_scan in test mode
 ``bist``                  BIST start refused in reset and in traffic, aborted
                           by either reset, withdrawn while it is decided, run
-                          when idle, a read fault at each of the 16 macro
-                          positions failing every partition, reload
-                          afterwards
+                          when idle, a cell that cannot fall in word 0 and
+                          one that cannot rise in word 255, a read fault at
+                          each of the 16 macro positions failing every
+                          partition, reload afterwards
 ``zero``                  all-zero vectors, rows above 63 in each element
                           alone with ERROR.ROW read and cleared after each
-                          timestep, and z, c' and h saturated both ways
+                          timestep, z, c' and h saturated both ways, and c'
+                          read whole in h, so that every bit of both
+                          products of the cell update moves h
 ``load_rules``            a load held off by an unsent h vector, x and weight
                           streams offered together, x after a load
 ``stalls +seed=1``        random stalls on every stream and channel
@@ -938,7 +941,27 @@ Run                       What it shows
 Every run also passes on the synthesized and the final netlists, from random
 start states. All runs together reach the sign-off's line and branch
 coverage, and the mutants that the sign-off draws in the RTL are caught by
-some run.
+some run, but for the four in the following table. Each was built by hand in
+the RTL and run through all twelve runs, which passed with every engine
+output equal to the unchanged RTL's, cycle by cycle; each is equivalent at
+the ports for the reason given.
+
+========================================= =====================================
+Survivor                                  Reason
+========================================= =====================================
+accumulator bank read enable, the BIST    the extra read in a BIST write cycle
+write term held at 0                      is never checked and changes no
+                                          memory, and the elements are idle
+accumulate block, the row compare held    a sum of timestep t+1 waits until
+at 1                                      the element-wise read of t ends, and
+                                          the slots have room for it
+accumulate block, the slot marker held    a marker never stands in a slot
+at 0                                      during an element-wise read, so the
+                                          term never switches
+odd weight bank, address bit 1 inverted   loads and reads pass the same
+ahead of the BIST multiplexer             inversion, and March C- writes every
+                                          word before it reads one
+========================================= =====================================
 
 12.2 Netlist simulations
 ------------------------

@@ -546,10 +546,16 @@ def replay_outputs(case, gate=None, fault=None):
         accs[gate] = z << acc_shift
         return original(accs, c, acc_shift, h_shift)
 
+    return replay_steps(case, faulty if gate is not None else None)
+
+
+def replay_steps(case, update=None):
+    """h beats of the case from a fresh model, with another cell update if given."""
+    original = model.cell_update
     engine = model.Engine()
     engine.load(case.load_beats)
-    if gate is not None:
-        model.cell_update = faulty
+    if update is not None:
+        model.cell_update = update
     try:
         outputs = []
         x_next = 0
@@ -563,6 +569,243 @@ def replay_outputs(case, gate=None, fault=None):
     finally:
         model.cell_update = original
     return outputs
+
+
+# ----------------------------------------------------------------------------
+# Cell state resolution
+# ----------------------------------------------------------------------------
+
+# x columns 0 to 7 keep these values in every timestep, and the output gate
+# of every row sums 127 (-128 - 32 - 1) + 16 (-2) + 1 = -20478 on them. Its
+# sigmoid is 1, so with H_SHIFT 3 the hidden value is 8 c' >>> 3 = c'
+# wherever |c'| < 128.
+RESOLUTION_FIXED_X = [127, 127, 127, 127, 64, 16, 4, 1]
+RESOLUTION_OUTPUT_WEIGHTS = {0: -128, 1: -32, 2: -1, 5: -2, 7: 1}
+RESOLUTION_OUTPUT_CODEBOOK = [0, -128, -32, -2, -1, 1, 2, 4, 8, 16, 32, 64, -64, -16, -8, -4]
+RESOLUTION_CANDIDATE_CODEBOOK = [0, 1, -1, 2, -2, 3, -3, 4, -4, 5, -5, 6, -6, 7, -7, 8]
+RESOLUTION_H_SHIFT = 3
+RESOLUTION_STEPS = 4
+RESOLUTION_CELLS = 128
+RESOLUTION_BOUNDARY_ROWS = 8
+
+# Spread rows feed the input and forget gates from x columns 8 to 15, which
+# take new full-range values each timestep, and the cell candidate from
+# columns 16 to 23, which take values of 7 or less, so that i gv stays small
+# beside f c. Boundary rows feed the input and forget gates from the fixed
+# columns of x 64 to 1, which keep them off the ends of the curve, and hold
+# the cell candidate's z at 1 or -1 on the column of x 1, so that
+# i gv >>> 3 is i or -i.
+RESOLUTION_WIDE = range(8, 16)
+RESOLUTION_NARROW = range(16, 24)
+RESOLUTION_FIXED = range(4, 8)
+RESOLUTION_UNIT_COLUMN = 7
+
+
+def resolution_case():
+    """c' seen whole in h, so that every bit of the cell update shows.
+
+    Every row's output gate is 1 LSB and H_SHIFT is 3, so h is c' itself,
+    and every c' stays within -128 to 127. In spread rows the input and
+    forget gates take new values each timestep over the whole curve. In
+    boundary rows the sum f c + (i gv >>> 3) of timestep 0 is a multiple of
+    2^15 or one below, so that a carry from any of its low bits moves c'.
+    The cell state carries over four timesteps, and the h columns hold no
+    entries.
+    """
+    seed = 1009
+    cells = RESOLUTION_CELLS
+    inputs = 24
+    rng = random.Random(seed)
+    if model.sigmoid(sum(value * RESOLUTION_FIXED_X[column]
+                         for column, value in RESOLUTION_OUTPUT_WEIGHTS.items())) != 1:
+        raise AssertionError("resolution case output gate is not 1 LSB")
+
+    x_vectors = []
+    for _ in range(RESOLUTION_STEPS):
+        x_values = list(RESOLUTION_FIXED_X)
+        x_values += [nonzero_int8(rng) for _ in RESOLUTION_WIDE]
+        x_values += [rng.choice([-1, 1]) * rng.randint(1, 7) for _ in RESOLUTION_NARROW]
+        x_vectors.append(x_values)
+
+    codebooks = random_codebooks(rng)
+    for partition in range(model.PARTITIONS):
+        codebooks[model.element_index(partition, 2)] = list(RESOLUTION_CANDIDATE_CODEBOOK)
+        codebooks[model.element_index(partition, 3)] = list(RESOLUTION_OUTPUT_CODEBOOK)
+
+    indices = {}
+    cell_state = zero_cell_state()
+    for partition in range(model.PARTITIONS):
+        rows = cells // 8
+        spread = [spread_row(rng, codebooks, partition, x_vectors)
+                  for _ in range(rows - RESOLUTION_BOUNDARY_ROWS)]
+        for row, (gates, c_value) in enumerate(spread + boundary_rows(rng, codebooks, partition, x_vectors)):
+            cell = 8 * row + partition
+            for gate, weights in enumerate(gates):
+                for column, index in weights.items():
+                    indices[(model.global_row(cell, gate), column)] = index
+            cell_state[partition][row] = c_value
+
+    layer = model.CompressedLayer(cells, inputs, codebooks, indices)
+    case = Case("resolution", seed)
+    case.load(model.layer_packets(layer))
+    case.load(state_packets(random_vector(rng, cells, 0.5), cell_state, cells))
+    outputs = []
+    for x_values in x_vectors:
+        outputs.append(case.run(cells, inputs, 0, RESOLUTION_H_SHIFT, x_values))
+
+    check_resolution(case, outputs)
+    return case
+
+
+def row_sums(codebooks, partition, gates, x_values):
+    return [sum(codebooks[model.element_index(partition, gate)][index] * x_values[column]
+                for column, index in weights.items())
+            for gate, weights in enumerate(gates)]
+
+
+def output_weights(codebooks, partition):
+    book = codebooks[model.element_index(partition, 3)]
+    return {column: book.index(value) for column, value in RESOLUTION_OUTPUT_WEIGHTS.items()}
+
+
+def stays_in_range(codebooks, partition, gates, c_value, x_vectors):
+    c = c_value
+    for x_values in x_vectors:
+        c, h = model.cell_update(row_sums(codebooks, partition, gates, x_values), c, 0, RESOLUTION_H_SHIFT)
+        if h != c:
+            return False
+    return True
+
+
+def spread_row(rng, codebooks, partition, x_vectors):
+    """Weights of the four gates and c(0) of a row whose c' stays in range."""
+    while True:
+        gates = []
+        for gate in range(2):
+            gates.append({column: rng.randint(1, 15) for column in RESOLUTION_WIDE if rng.random() < 0.5})
+        count = rng.randint(1, 3)
+        gates.append({column: rng.randint(1, 15) for column in rng.sample(RESOLUTION_NARROW, count)})
+        gates.append(output_weights(codebooks, partition))
+        c_value = rng.randint(-127, 127)
+        if stays_in_range(codebooks, partition, gates, c_value, x_vectors):
+            return gates, c_value
+
+
+def boundary_row(rng, codebooks, partition, x_vectors, remainder):
+    """Weights and c(0) of a row whose sum at timestep 0 is remainder
+    modulo 2^15, or None if no c(0) from -127 to 127 gives it. Half the
+    rows take an odd weight on the column of x 1 in the input and forget
+    gates, which makes f and i odd off the middle segment."""
+    gates = []
+    for gate in range(2):
+        book = codebooks[model.element_index(partition, gate)]
+        weights = {column: rng.randint(1, 15) for column in RESOLUTION_FIXED if rng.random() < 0.5}
+        if rng.random() < 0.5:
+            weights[RESOLUTION_UNIT_COLUMN] = rng.choice([index for index in range(1, 16) if book[index] % 2])
+        gates.append(weights)
+    candidate_book = codebooks[model.element_index(partition, 2)]
+    gates.append({RESOLUTION_UNIT_COLUMN: candidate_book.index(rng.choice([1, -1]))})
+    gates.append(output_weights(codebooks, partition))
+    c_value = boundary_cell_state(row_sums(codebooks, partition, gates, x_vectors[0]), remainder)
+    if c_value is None or not stays_in_range(codebooks, partition, gates, c_value, x_vectors):
+        return None
+    return gates, c_value
+
+
+def cell_products(accs, c):
+    """f c and i gv >>> 3 of a row."""
+    z = [model.preactivation(acc, 0) for acc in accs]
+    return model.sigmoid(z[1]) * c, (model.sigmoid(z[0]) * model.tanh(z[2])) >> 3
+
+
+def boundary_cell_state(accs, remainder):
+    """c(0) from -127 to 127 with f c + (i gv >>> 3) = remainder modulo
+    2^15, or None."""
+    forget_gate, input_term = cell_products(accs, 1)
+    target = (remainder - input_term) % 32768
+    modulus = 32768
+    while forget_gate % 2 == 0 and modulus > 1:
+        if target % 2:
+            return None
+        forget_gate //= 2
+        target //= 2
+        modulus //= 2
+    if modulus == 1:
+        return 0
+    c_value = (target * pow(forget_gate, -1, modulus) + 127) % modulus - 127
+    return c_value if c_value <= 127 else None
+
+
+def boundary_rows(rng, codebooks, partition, x_vectors):
+    """Rows whose low product bits at timestep 0 cover, between them, each
+    bit set beside a sum of a multiple of 2^15 and clear beside one below."""
+    # candidates in rounds until a greedy choice covers every bit
+    candidates = []
+    for _ in range(400):
+        for _ in range(500):
+            remainder = rng.choice([0, 32767])
+            row = boundary_row(rng, codebooks, partition, x_vectors, remainder)
+            if row is None:
+                continue
+            gates, c_value = row
+            terms = cell_products(row_sums(codebooks, partition, gates, x_vectors[0]), c_value)
+            value = 0 if remainder == 0 else 1
+            covered = {(product, bit, value)
+                       for product, term in zip(("forget", "input"), terms)
+                       for bit in range(15) if (term >> bit & 1) != value}
+            candidates.append((row, covered))
+
+        wanted = {(product, bit, value)
+                  for product in ("forget", "input") for bit in range(15) for value in (0, 1)}
+        chosen = []
+        while wanted and len(chosen) < RESOLUTION_BOUNDARY_ROWS:
+            row, covered = max(candidates, key=lambda candidate: len(candidate[1] & wanted))
+            chosen.append(row)
+            wanted -= covered
+        if not wanted:
+            while len(chosen) < RESOLUTION_BOUNDARY_ROWS:
+                chosen.append(rng.choice(candidates)[0])
+            return chosen
+    raise AssertionError("resolution case boundary rows of partition %d miss %s"
+                         % (partition, sorted(wanted)))
+
+
+def check_resolution(case, outputs):
+    """A bit of the forget or input product held at 0 or 1 changes h in every
+    partition. The three bits under the input product's shift are left out."""
+    for product in ("forget", "input"):
+        for bit in range(3 if product == "input" else 0, 32):
+            for value in (0, 1):
+                changed = replay_steps(case, product_fault(product, bit, value))
+                for partition in range(model.PARTITIONS):
+                    if all(model.byte_of(a, partition) == model.byte_of(b, partition)
+                           for step_a, step_b in zip(outputs, changed) for a, b in zip(step_a, step_b)):
+                        raise AssertionError("resolution case blind to bit %d of the %s product at %d "
+                                             "in partition %d" % (bit, product, value, partition))
+
+
+def product_fault(product, bit, value):
+    """Cell update with one bit of a 32-bit product held, summed in 32 bits."""
+
+    def hold(number):
+        number &= 0xFFFFFFFF
+        number = (number | (1 << bit)) if value else (number & ~(1 << bit))
+        return model.signed(number, 32)
+
+    def update(accs, c, acc_shift, h_shift):
+        z = [model.preactivation(acc, acc_shift) for acc in accs]
+        i, f, gv, o = model.sigmoid(z[0]), model.sigmoid(z[1]), model.tanh(z[2]), model.sigmoid(z[3])
+        forget_product = f * c
+        input_product = i * gv
+        if product == "forget":
+            forget_product = hold(forget_product)
+        else:
+            input_product = hold(input_product)
+        c_next = model.sat16(model.signed(forget_product + (input_product >> 3), 32) >> 15)
+        h = model.sat8((o * model.tanh(c_next)) >> h_shift)
+        return c_next, h
+
+    return update
 
 
 def entry_chain(pads, index, relative):
@@ -676,6 +919,7 @@ def main():
         "reset_reg":  lambda: random_case("reset_reg", 1012, 64, 64, 0.2, 3),
         "bist":       lambda: random_case("bist", 1013, 32, 32, 0.2, 1),
         "saturate":   saturate_case,
+        "resolution": resolution_case,
     }
     wanted = arguments.only if arguments.only else ["workload", "peak"] + list(builders)
     for name in wanted:

@@ -1286,31 +1286,43 @@ module juneau_lstm_tb;
                                         0,    1,    1,    0,
                                         1,    0,    0,    1};
 
-  task automatic place_fault(input int position);
+  // Fault of one macro position, placed in all eight partitions: a read
+  // fault, or with transition set a bit of the word that cannot change to
+  // value
+  task automatic inject_fault(input int position, input bit transition, input int address,
+                              input int bit_index, input logic value);
     fakeram_256x128_fault::position   = -1;
     fakeram_256x64_fault::position    = -1;
     fakeregfile_64x64_fault::position = -1;
     if (position < 0) return;
     case (position % 4)
       0, 1: begin
-        fakeram_256x128_fault::address   = FAULT_ADDRESS[position];
-        fakeram_256x128_fault::bit_index = FAULT_BIT[position];
-        fakeram_256x128_fault::value     = FAULT_VALUE[position];
-        fakeram_256x128_fault::position  = position;
+        fakeram_256x128_fault::address    = address;
+        fakeram_256x128_fault::bit_index  = bit_index;
+        fakeram_256x128_fault::value      = value;
+        fakeram_256x128_fault::transition = transition;
+        fakeram_256x128_fault::position   = position;
       end
       2: begin
-        fakeram_256x64_fault::address   = FAULT_ADDRESS[position];
-        fakeram_256x64_fault::bit_index = FAULT_BIT[position];
-        fakeram_256x64_fault::value     = FAULT_VALUE[position];
-        fakeram_256x64_fault::position  = position;
+        fakeram_256x64_fault::address    = address;
+        fakeram_256x64_fault::bit_index  = bit_index;
+        fakeram_256x64_fault::value      = value;
+        fakeram_256x64_fault::transition = transition;
+        fakeram_256x64_fault::position   = position;
       end
       default: begin
-        fakeregfile_64x64_fault::address   = FAULT_ADDRESS[position];
-        fakeregfile_64x64_fault::bit_index = FAULT_BIT[position];
-        fakeregfile_64x64_fault::value     = FAULT_VALUE[position];
-        fakeregfile_64x64_fault::position  = position;
+        fakeregfile_64x64_fault::address    = address;
+        fakeregfile_64x64_fault::bit_index  = bit_index;
+        fakeregfile_64x64_fault::value      = value;
+        fakeregfile_64x64_fault::transition = transition;
+        fakeregfile_64x64_fault::position   = position;
       end
     endcase
+  endtask
+
+  task automatic place_fault(input int position);
+    if (position < 0) inject_fault(-1, 1'b0, 0, 0, 1'b0);
+    else inject_fault(position, 1'b0, FAULT_ADDRESS[position], FAULT_BIT[position], FAULT_VALUE[position]);
   endtask
 
   // One BIST from idle, streams closed until it ends, with the case's load
@@ -1764,6 +1776,15 @@ module juneau_lstm_tb;
     irq_check(1'b0, "after IRQ_STATUS.BIST cleared");
     reg_write(REG_IRQ_ENABLE, 32'h0);
 
+    // cells that cannot fall or rise
+    // The cell that cannot fall sits in word 0, the first word of every
+    // ascending element, where a march that starts late would miss it.
+    inject_fault(9, 1'b1, 'h00, 77, 1'b0);
+    run_bist(8'hFF, "cell of position 9 that cannot fall", 1'b0);
+    inject_fault(14, 1'b1, 'hFF, 40, 1'b1);
+    run_bist(8'hFF, "cell of position 14 that cannot rise", 1'b0);
+    $display("bist: a cell that cannot fall and one that cannot rise set FAIL in all partitions");
+
     // a read fault at each macro position fails every partition; the load
     // waits behind the last BIST
     for (int position = 0; position < 16; position++) begin
@@ -1798,6 +1819,12 @@ module juneau_lstm_tb;
     finish_case(32'h0);
 
     read_case("saturate");
+    load_case();
+    run_steps(0, step_count);
+    finish_case(case_error);
+
+    // cell state at full resolution
+    read_case("resolution");
     load_case();
     run_steps(0, step_count);
     finish_case(case_error);

@@ -3,16 +3,20 @@
 // ============================================================================
 
 // ----------------------------------------------------------------------------
-// Injected read fault
+// Injected fault
 // ----------------------------------------------------------------------------
 
 // The testbench sets these. A position is 4 element + bank (0 even, 1 odd),
-// the same in every partition, and -1 places no fault.
+// the same in every partition, and -1 places no fault. A read fault makes
+// the bit read as value. A transition fault keeps the stored bit from
+// changing to value, so 0 is a cell that cannot fall and 1 one that
+// cannot rise.
 package fakeram_256x128_fault;
-    int   position  = -1;
-    int   address   = 0;
-    int   bit_index = 0;
-    logic value     = 1'b0;
+    int   position   = -1;
+    int   address    = 0;
+    int   bit_index  = 0;
+    logic value      = 1'b0;
+    bit   transition = 1'b0;
 endpackage
 
 module fakeram_256x128 (
@@ -54,8 +58,23 @@ module fakeram_256x128 (
         logic [127:0] word;
         word = memory[address];
         if (own_position == fakeram_256x128_fault::position &&
+            !fakeram_256x128_fault::transition &&
             int'(address) == fakeram_256x128_fault::address) begin
             word[fakeram_256x128_fault::bit_index] = fakeram_256x128_fault::value;
+        end
+        return word;
+    endfunction
+
+    function automatic logic [127:0] stored_word(logic [7:0] address, logic [127:0] data);
+        logic [127:0] word;
+        int           faulty_bit;
+        word       = data;
+        faulty_bit = fakeram_256x128_fault::bit_index;
+        if (own_position == fakeram_256x128_fault::position &&
+            fakeram_256x128_fault::transition &&
+            int'(address) == fakeram_256x128_fault::address &&
+            word[faulty_bit] === fakeram_256x128_fault::value) begin
+            word[faulty_bit] = memory[address][faulty_bit];
         end
         return word;
     endfunction
@@ -79,7 +98,7 @@ module fakeram_256x128 (
                     memory[word] <= 'x;
                 end
             end else if (ce_in === 1'b1 && we_in === 1'b1) begin
-                memory[addr_in] <= wd_in;
+                memory[addr_in] <= stored_word(addr_in, wd_in);
             end else begin
                 memory[addr_in] <= 'x;
             end

@@ -3,16 +3,20 @@
 // ============================================================================
 
 // ----------------------------------------------------------------------------
-// Injected read fault
+// Injected fault
 // ----------------------------------------------------------------------------
 
 // The testbench sets these. A position is 4 element + 3 (accumulator bank),
-// the same in every partition, and -1 places no fault.
+// the same in every partition, and -1 places no fault. A read fault makes
+// the bit read as value. A transition fault keeps the stored bit from
+// changing to value, so 0 is a cell that cannot fall and 1 one that
+// cannot rise.
 package fakeregfile_64x64_fault;
-    int   position  = -1;
-    int   address   = 0;
-    int   bit_index = 0;
-    logic value     = 1'b0;
+    int   position   = -1;
+    int   address    = 0;
+    int   bit_index  = 0;
+    logic value      = 1'b0;
+    bit   transition = 1'b0;
 endpackage
 
 module fakeregfile_64x64 (
@@ -56,8 +60,23 @@ module fakeregfile_64x64 (
         logic [63:0] word;
         word = memory[address];
         if (own_position == fakeregfile_64x64_fault::position &&
+            !fakeregfile_64x64_fault::transition &&
             int'(address) == fakeregfile_64x64_fault::address) begin
             word[fakeregfile_64x64_fault::bit_index] = fakeregfile_64x64_fault::value;
+        end
+        return word;
+    endfunction
+
+    function automatic logic [63:0] stored_word(logic [5:0] address, logic [63:0] data);
+        logic [63:0] word;
+        int          faulty_bit;
+        word       = data;
+        faulty_bit = fakeregfile_64x64_fault::bit_index;
+        if (own_position == fakeregfile_64x64_fault::position &&
+            fakeregfile_64x64_fault::transition &&
+            int'(address) == fakeregfile_64x64_fault::address &&
+            word[faulty_bit] === fakeregfile_64x64_fault::value) begin
+            word[faulty_bit] = memory[address][faulty_bit];
         end
         return word;
     endfunction
@@ -70,7 +89,8 @@ module fakeregfile_64x64 (
                     memory[word] <= 'x;
                 end
             end else if (wen_in === 1'b1) begin
-                memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+                memory[waddr_in] <= stored_word(waddr_in,
+                                                (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in));
             end else begin
                 memory[waddr_in] <= 'x;
             end
