@@ -6,7 +6,6 @@ source flow/juneau_lstm/setup.tcl
 source flow/lib/stage.tcl
 source flow/juneau_lstm/backend.tcl
 source flow/juneau_lstm/port_clock.tcl
-source flow/lib/netlist.tcl
 
 set_thread_count $threads
 

@@ -18,6 +18,8 @@
 # on global routes and on the extracted route, by swaps that keep the
 # layout.
 
+source flow/lib/netlist.tcl
+
 # Cells and aims. The three chain cells share one layout.
 set port_clock_flavours   {SL L R}
 set port_clock_chain_cell BUFx4_ASAP7_75t
@@ -28,6 +30,7 @@ set port_clock_lag_ss     15.0
 set port_clock_lead_ff    0.0
 set port_clock_max_chain  60
 set port_clock_tap_ff     200.0
+set port_clock_centre_weight 4.0
 set port_clock_inputs     {x_* h_* wt_*}
 set port_clock_output_room 50.0
 
@@ -79,6 +82,20 @@ proc port_clock_gated {name} {
         set net [[$driver findITerm A] getNet]
     }
     return 0
+}
+
+# Registers on the branch's leaf nets
+proc port_clock_branch_registers {} {
+    set chip [ord::get_db_block]
+    set registers {}
+    foreach net [$chip getNets] {
+        if {![string match port_clock_leaf_net_* [$net getName]]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} { lappend registers [[$iterm getInst] getName] }
+        }
+    }
+    if {[llength $registers] == 0} { error "no register on the port clock branch" }
+    return [lsort $registers]
 }
 
 proc port_clock_chain {} {
@@ -157,9 +174,10 @@ proc port_clock_cell_delays {} {
 
 # Counts of each flavour, N cells in all (any N up to the limit when N is
 # empty), that come nearest to adding the wanted delays to the chain as it
-# stands.
+# stands. A mix short of L cells costs a little, so that a later trim has
+# room both ways.
 proc port_clock_best_mix {delays want_ss want_ff total} {
-    global port_clock_max_chain
+    global port_clock_max_chain port_clock_centre_weight
     set now_ss 0.0
     set now_ff 0.0
     foreach inst [port_clock_chain] {
@@ -178,7 +196,8 @@ proc port_clock_best_mix {delays want_ss want_ff total} {
                 set l [expr {$n - $sl - $r}]
                 set ss [expr {$sl * [dict get $delays SL SS] + $l * [dict get $delays L SS] + $r * [dict get $delays R SS]}]
                 set ff [expr {$sl * [dict get $delays SL FF] + $l * [dict get $delays L FF] + $r * [dict get $delays R FF]}]
-                set cost [expr {($ss - $aim_ss) ** 2 + ($ff - $aim_ff) ** 2}]
+                set cost [expr {($ss - $aim_ss) ** 2 + ($ff - $aim_ff) ** 2 + \
+                    $port_clock_centre_weight * max(0, $n / 2 - $l) ** 2}]
                 if {$cost < $best_cost} {
                     set best_cost $cost
                     set best [dict create SL $sl L $l R $r]
@@ -306,7 +325,7 @@ proc build_port_clock {parasitics report} {
         set gx 0
         set gy 0
         foreach entry $group { incr gx [lindex $entry 1]; incr gy [lindex $entry 2] }
-        set leaf_net [odb::dbNet_create $chip port_clock_leaf_$index]
+        set leaf_net [odb::dbNet_create $chip port_clock_leaf_net_$index]
         $leaf_net setSigType CLOCK
         set leaf [odb::dbInst_create $chip [$db findMaster $port_clock_leaf] port_clock_leaf_$index]
         $leaf setLocation [expr {$gx / [llength $group]}] [expr {$gy / [llength $group]}]
@@ -343,29 +362,47 @@ proc build_port_clock {parasitics report} {
     }
     puts "port clock branch: [llength $port_clock_registers] registers on $index leaf buffers, $removed tree buffers left without loads removed"
 
-    # A first chain of L cells, long enough to read each flavour's delay
+    # A first chain of L cells, long enough to read each flavour's delay,
+    # then its length and mix
     for {set i 0} {$i < 4} {incr i} { port_clock_add_cell L $centre_x $centre_y }
     port_clock_place_chain
-    estimate_parasitics $parasitics
-    set arrivals [port_clock_arrivals]
-    port_clock_report $report "branch, 4 L cells" $arrivals
-    set delays [port_clock_cell_delays]
-    puts "port clock chain cell delays (ps): $delays"
+    port_clock_resize $parasitics $report "branch"
+}
 
-    # Length and mix from the cells' delays, solved again on each result,
-    # four rounds at most
+# Length and mix from the cells' delays, solved again on each result, four
+# rounds at most. Cells are added at the fanout buffer and spread along the
+# chain's line.
+proc port_clock_resize {parasitics report label} {
+    global port_clock_registers port_clock_tap_net
+    set port_clock_registers [port_clock_branch_registers]
+    set chip [ord::get_db_block]
+    set head [expr {[llength [port_clock_chain]] ? [lindex [port_clock_chain] end] : [$chip findInst port_clock_fanout]}]
+    set port_clock_tap_net [[[$head findITerm A] getNet] getName]
+    lassign [[$chip findInst port_clock_fanout] getLocation] fanout_x fanout_y
+    if {$parasitics ne ""} { estimate_parasitics $parasitics }
+    set arrivals [port_clock_arrivals]
+    port_clock_report $report "$label, before" $arrivals
+    set delays [port_clock_cell_delays]
     for {set round 1} {$round <= 4} {incr round} {
         lassign [port_clock_error $arrivals] want_ss want_ff
         if {abs($want_ss) <= 3.0 && abs($want_ff) <= 3.0} break
         set mix [port_clock_best_mix $delays $want_ss $want_ff ""]
         set total [tcl::mathop::+ {*}[dict values $mix]]
+        # On global routes the edited nets are routed again before they are
+        # read, or they would count as wires of no length.
+        set routed [expr {$parasitics eq "-global_routing"}]
+        if {$routed} { global_route -start_incremental }
         while {[llength [port_clock_chain]] > $total} { port_clock_remove_cell }
-        while {[llength [port_clock_chain]] < $total} { port_clock_add_cell L $centre_x $centre_y }
+        while {[llength [port_clock_chain]] < $total} { port_clock_add_cell L $fanout_x $fanout_y }
         port_clock_apply_mix $mix
         port_clock_place_chain
-        estimate_parasitics $parasitics
+        if {$routed} {
+            detailed_placement
+            global_route -end_incremental
+        }
+        if {$parasitics ne ""} { estimate_parasitics $parasitics }
         set arrivals [port_clock_arrivals]
-        port_clock_report $report "branch, round $round" $arrivals
+        port_clock_report $report "$label, round $round" $arrivals
         set delays [port_clock_cell_delays]
     }
 }
@@ -446,9 +483,7 @@ proc port_clock_hold {flag} {
 # present wires
 proc port_clock_trim {parasitics report label} {
     global port_clock_registers
-    if {![info exists port_clock_registers] || [llength $port_clock_registers] == 0} {
-        set port_clock_registers [port_capture_registers]
-    }
+    set port_clock_registers [port_clock_branch_registers]
     if {[llength [port_clock_chain]] == 0} { error "no port clock chain to trim" }
     if {$parasitics ne ""} { estimate_parasitics $parasitics }
     set arrivals [port_clock_arrivals]

@@ -44,11 +44,12 @@ if {$step eq "global"} {
     # The register clock delay set at the tree stays. On global routes the
     # core tree read 100 ps later than extracted after detailed routing,
     # where the two trees met within 20 ps at SS. The port registers'
-    # branch is set against the mean on these wires first, so that the
-    # port paths are repaired as they will stand, and again once extracted.
+    # branch gets its length and mix again on these wires first, so that
+    # the port paths are repaired as they will stand, and its mix once more
+    # when extracted.
     estimate_parasitics -global_routing
     file delete $report_dir/7_port_clock.rpt
-    port_clock_trim -global_routing $report_dir/7_port_clock.rpt "global routes"
+    port_clock_resize -global_routing $report_dir/7_port_clock.rpt "global routes"
     repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
