@@ -22,13 +22,9 @@ set chip [ord::get_db_block]
 set db   [ord::get_db]
 
 # ----------------------------------------------------------------------------
-# Extraction
+# Parasitics
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/8_route_trim.spef
-read_spef -corner SS $build_dir/8_route_trim.spef
-read_spef -corner FF $build_dir/8_route_trim.spef
+foreach corner {SS FF} { read_spef -corner $corner $build_dir/8_route.spef }
 read_mode_constraints func
 
 # ----------------------------------------------------------------------------
@@ -103,4 +99,3 @@ puts $file [format "clk_reg  mean arrival at SS %.1f ps before, %.1f ps after %d
     $start $reg_mean [llength $swaps] [llength $chain] $flavour]
 close $file
 puts [read [open $build_dir/reports/8_clock_trim.rpt]]
-file delete $build_dir/8_route_trim.spef

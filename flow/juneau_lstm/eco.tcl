@@ -155,7 +155,7 @@ set route_violations [regexp -all -line {^violation type:} [read $stream]]
 close $stream
 if {$route_violations > 0} {
     note "ECO route left $route_violations violations: the edits are dropped and the final database is the routed one"
-    foreach suffix {odb def v spef} {
+    foreach suffix {odb def v} {
         file copy -force $build_dir/9_routed.$suffix $build_dir/final.$suffix
     }
     close $log
@@ -183,8 +183,8 @@ write_verilog -remove_cells [concat $fillers $tap_cell] $build_dir/final.v
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+write_spef $build_dir/final_layout.spef
+foreach corner {SS FF} { read_spef -corner $corner $build_dir/final_layout.spef }
 read_mode_constraints func
 summary "func, final"
 read_mode_constraints shift

@@ -59,8 +59,8 @@ write_verilog -remove_cells [concat $fillers $tap_cell] $build_dir/9_routed.v
 # ----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/9_routed.spef
-read_spef $build_dir/9_routed.spef
+write_spef $build_dir/9_routed_layout.spef
+foreach corner {SS TT FF} { read_spef -corner $corner $build_dir/9_routed_layout.spef }
 
 # ----------------------------------------------------------------------------
 # Timing by mode and corner

@@ -159,24 +159,38 @@ $(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_cts.odb $(TOP_STAMPS)/route.sha
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb $(TOP_STAMPS)/route.sha
 	time ROUTE_STEP=detailed $(call layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/logs/8_route.log)
 
+# Routed parasitics for the trim, the ECO and the views come from OpenRCX,
+# as sign-off's do (extract.tcl).
+extract = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) BLOCK_VIEWS=$(BLOCK_VIEWS) \
+    openroad -no_init -no_splash -exit -threads $(THREADS) $(TOP_FLOW)/extract.tcl > $(3) 2>&1
+
+$(TOP_BUILD)/8_route.spef: $(TOP_BUILD)/8_route.odb $(TOP_FLOW)/extract.tcl
+	time $(call extract,$(TOP_BUILD)/8_route.def,$@,$(TOP_BUILD)/logs/8_extract.log)
+
 # The register clock chain is trimmed on the extracted route by swapping
 # threshold voltages, so the final stage applies a list and routes nothing.
-$(TOP_BUILD)/clock_trim.txt: $(TOP_BUILD)/8_route.odb $(TOP_STAMPS)/clock_trim.sha
+$(TOP_BUILD)/clock_trim.txt: $(TOP_BUILD)/8_route.spef $(TOP_STAMPS)/clock_trim.sha
 	time $(call layout,$(TOP_FLOW)/clock_trim.tcl,$(TOP_BUILD)/logs/8_clock_trim.log)
 
-TOP_ROUTED := $(addprefix $(TOP_BUILD)/9_routed.,odb def v spef)
-TOP_FINAL  := $(addprefix $(TOP_BUILD)/final.,odb def v spef)
+TOP_ROUTED := $(addprefix $(TOP_BUILD)/9_routed.,odb def v)
+TOP_FINAL  := $(addprefix $(TOP_BUILD)/final.,odb def v)
 
 $(TOP_ROUTED) &: $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/clock_trim.txt $(TOP_STAMPS)/finish.sha
 	time $(call layout,$(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/logs/9_routed.log)
+
+$(TOP_BUILD)/9_routed.spef: $(TOP_BUILD)/9_routed.def $(TOP_FLOW)/extract.tcl
+	time $(call extract,$(TOP_BUILD)/9_routed.def,$@,$(TOP_BUILD)/logs/9_extract.log)
 
 # ----------------------------------------------------------------------------
 # Routed ECO
 # ----------------------------------------------------------------------------
 # Hold on the port paths, and what setup still misses, repaired on the
 # extracted routed database. Its result is the final database.
-$(TOP_FINAL) &: $(TOP_ROUTED) $(TOP_STAMPS)/eco.sha
+$(TOP_FINAL) &: $(TOP_ROUTED) $(TOP_BUILD)/9_routed.spef $(TOP_STAMPS)/eco.sha
 	time $(call layout,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/logs/10_eco.log)
+
+$(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def $(TOP_FLOW)/extract.tcl
+	time $(call extract,$(TOP_BUILD)/final.def,$@,$(TOP_BUILD)/logs/10_extract.log)
 	time $(call layout,$(TOP_FLOW)/clock_slew.tcl,$(TOP_BUILD)/logs/10_eco_slew.log)
 
 # ----------------------------------------------------------------------------
