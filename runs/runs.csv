@@ -28,3 +28,6 @@ top_be5,2026-12-21,8c0c496,top routed with spread stream ports and port hold on 
 top_be6,2026-12-21,3ce0f28,top routed with scan segments after the partition chains,-2.0,-2.0,-14.5,1962,0,n/a,n/a
 top_be7,2026-12-21,5dd17e7,top trial with the spine snapped down to 11.88 um (not kept),-74.7,-1062.8,-21.5,12495,0,n/a,n/a
 pso5,2026-12-21,5a436ac,final routed partition with one-row memory vias of 72 nm M4 (sign-off 5 PASS),41.0,0.0,6.8,40,0,4647,28897
+top_be8,2026-12-21,df24320,top_port3: input port registers on a branch of their own (trial; leaf nets unextracted),-3.0,-3.0,2.8,5035,0,n/a,n/a
+top_be9,2026-12-21,993693c,top_port6: branch length solved on global routes (top sign-off 3 stopped),-0.7,-1.3,-6.2,4921,0,n/a,n/a
+top_be10,2026-12-21,87833f0,top_port7: trim and ECO on OpenRCX parasitics (top sign-off 4: setup -23.6 at SS; hold met),-23.6,-108.2,4.6,4921,0,320667,33465
