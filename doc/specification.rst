@@ -541,7 +541,9 @@ shift  1             1           clk_scan on both trees, through the muxes in
 
 Every clock gate has its test enable on ``scan_en``. In shift mode the
 internal resets are held inactive by ``scan_mode``, so that no chain is held
-in reset.
+in reset. Each of the 16 top chain inputs enters its partition through an AND
+gate with ``scan_mode``, so that in func mode the partitions' chain inputs
+are held low and no path runs from a ``scan_in`` port across the die.
 
 8.3 Reset structure
 -------------------

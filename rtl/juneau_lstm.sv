@@ -461,7 +461,13 @@ module juneau_lstm (
     // Partitions
     // ========================================================================
 
-    // Top chain k runs through partition chains 2k and 2k+1 once stitched
+    // Top chain k runs through partition chains 2k and 2k+1 once stitched.
+    // Out of test mode the chain inputs are held low at the top, so that no
+    // path runs from a scan input across the die into a partition.
+    logic [15:0] chain_in;
+
+    assign chain_in = scan_in & {16{scan_mode}};
+
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] partition_scan_out;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -492,7 +498,7 @@ module juneau_lstm (
         .bist_done     (partition_bist_done[0]),
         .bist_fail     (partition_bist_fail[0]),
         .scan_en       (scan_en),
-        .scan_in       ({partition_scan_out[2], scan_in[1], partition_scan_out[0], scan_in[0]}),
+        .scan_in       ({partition_scan_out[2], chain_in[1], partition_scan_out[0], chain_in[0]}),
         .scan_out      (partition_scan_out[3:0])
     );
 
@@ -522,7 +528,7 @@ module juneau_lstm (
         .bist_done     (partition_bist_done[1]),
         .bist_fail     (partition_bist_fail[1]),
         .scan_en       (scan_en),
-        .scan_in       ({partition_scan_out[6], scan_in[3], partition_scan_out[4], scan_in[2]}),
+        .scan_in       ({partition_scan_out[6], chain_in[3], partition_scan_out[4], chain_in[2]}),
         .scan_out      (partition_scan_out[7:4])
     );
 
@@ -552,7 +558,7 @@ module juneau_lstm (
         .bist_done     (partition_bist_done[2]),
         .bist_fail     (partition_bist_fail[2]),
         .scan_en       (scan_en),
-        .scan_in       ({partition_scan_out[10], scan_in[5], partition_scan_out[8], scan_in[4]}),
+        .scan_in       ({partition_scan_out[10], chain_in[5], partition_scan_out[8], chain_in[4]}),
         .scan_out      (partition_scan_out[11:8])
     );
 
@@ -582,7 +588,7 @@ module juneau_lstm (
         .bist_done     (partition_bist_done[3]),
         .bist_fail     (partition_bist_fail[3]),
         .scan_en       (scan_en),
-        .scan_in       ({partition_scan_out[14], scan_in[7], partition_scan_out[12], scan_in[6]}),
+        .scan_in       ({partition_scan_out[14], chain_in[7], partition_scan_out[12], chain_in[6]}),
         .scan_out      (partition_scan_out[15:12])
     );
 
@@ -612,7 +618,7 @@ module juneau_lstm (
         .bist_done     (partition_bist_done[4]),
         .bist_fail     (partition_bist_fail[4]),
         .scan_en       (scan_en),
-        .scan_in       ({partition_scan_out[18], scan_in[9], partition_scan_out[16], scan_in[8]}),
+        .scan_in       ({partition_scan_out[18], chain_in[9], partition_scan_out[16], chain_in[8]}),
         .scan_out      (partition_scan_out[19:16])
     );
 
@@ -642,7 +648,7 @@ module juneau_lstm (
         .bist_done     (partition_bist_done[5]),
         .bist_fail     (partition_bist_fail[5]),
         .scan_en       (scan_en),
-        .scan_in       ({partition_scan_out[22], scan_in[11], partition_scan_out[20], scan_in[10]}),
+        .scan_in       ({partition_scan_out[22], chain_in[11], partition_scan_out[20], chain_in[10]}),
         .scan_out      (partition_scan_out[23:20])
     );
 
@@ -672,7 +678,7 @@ module juneau_lstm (
         .bist_done     (partition_bist_done[6]),
         .bist_fail     (partition_bist_fail[6]),
         .scan_en       (scan_en),
-        .scan_in       ({partition_scan_out[26], scan_in[13], partition_scan_out[24], scan_in[12]}),
+        .scan_in       ({partition_scan_out[26], chain_in[13], partition_scan_out[24], chain_in[12]}),
         .scan_out      (partition_scan_out[27:24])
     );
 
@@ -702,7 +708,7 @@ module juneau_lstm (
         .bist_done     (partition_bist_done[7]),
         .bist_fail     (partition_bist_fail[7]),
         .scan_en       (scan_en),
-        .scan_in       ({partition_scan_out[30], scan_in[15], partition_scan_out[28], scan_in[14]}),
+        .scan_in       ({partition_scan_out[30], chain_in[15], partition_scan_out[28], chain_in[14]}),
         .scan_out      (partition_scan_out[31:28])
     );
 

@@ -10,6 +10,7 @@ import sys
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_\w+$")
+AND2 = re.compile(r"^AND2x\w+_ASAP7_75t_\w+$")
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 CELL_OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
@@ -195,6 +196,21 @@ class Chains:
             for left, right in zip(module.expand(target), module.expand(source)):
                 loads.setdefault(right, []).append(("assign", "assign", left))
 
+        # Nets that carry scan_mode, which shifting holds high: a two-input
+        # AND gate with one of them on its other input passes the chain on.
+        held = set()
+        pending = list(module.bits("scan_mode")) if "scan_mode" in module.direction else []
+        while pending:
+            net = pending.pop()
+            if net in held:
+                continue
+            held.add(net)
+            for instance, cell, pin in loads.get(net, []):
+                if cell == "assign":
+                    pending.append(pin)
+                elif BUFFER.match(cell):
+                    pending.append(outputs[instance])
+
         scan_outputs = set(module.bits("scan_out")) if "scan_out" in module.direction else set()
         visited = set()
         result = {}
@@ -204,7 +220,7 @@ class Chains:
             net = start
             end = None
             while end is None:
-                endpoints = self.follow(net, loads, outputs, scan_outputs)
+                endpoints = self.follow(net, loads, outputs, scan_outputs, (module, cells, held))
                 if not endpoints:
                     sys.exit(f"scan_chains: {module.name}: chain {start} ends after {flops} flops "
                              f"at net {net}, which reaches no scan input or scan output")
@@ -245,8 +261,10 @@ class Chains:
                      f"such as {stray[0]}")
         return result
 
-    def follow(self, net, loads, outputs, scan_outputs):
-        # Buffers and inverters pass the chain on; anything else ends this path
+    def follow(self, net, loads, outputs, scan_outputs, context):
+        # Buffers and inverters pass the chain on, and AND gates held open by
+        # scan_mode; anything else ends this path
+        module, cells, held = context
         endpoints = []
         pending = [(net, 0)]
         seen = set()
@@ -262,6 +280,10 @@ class Chains:
                     pending.append((pin, inversions))
                 elif BUFFER.match(cell) or INVERTER.match(cell):
                     pending.append((outputs[instance], inversions + (1 if INVERTER.match(cell) else 0)))
+                elif AND2.match(cell) and pin in ("A", "B"):
+                    other = cells[instance][1].get("B" if pin == "A" else "A")
+                    if other is not None and module.expand(other)[0] in held:
+                        pending.append((outputs[instance], inversions))
                 elif SCAN_FLOP.match(cell) and pin == "SI":
                     endpoints.append(("cell", (instance, cell, pin), inversions % 2))
                 elif cell in self.modules and pin.startswith("scan_in"):

@@ -44,16 +44,35 @@ proc partition_pins {net pin_pattern} {
     return $found
 }
 
+# Partition chain inputs on a net, or behind the one gate that the net
+# feeds: the RTL holds each chain input low at the top out of test mode.
+proc chain_start_pins {net} {
+    set found [partition_pins $net scan_in*]
+    if {[llength $found] > 0} { return $found }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} { return {} }
+    foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [partition_pins [$iterm getNet] scan_in*]
+        }
+    }
+    return {}
+}
+
 # ----------------------------------------------------------------------------
 # Partition chains
 # ----------------------------------------------------------------------------
-# Each scan input reaches one partition's chain input, whose chain passes on
-# to the next through the top's nets. The last chain's output is left open
-# by the RTL and becomes the end of the engine chain.
+# Each scan input reaches one partition's chain input, through the gate that
+# holds it low out of test mode, and that chain passes on to the next
+# through the top's nets. The last chain's output is left open by the RTL
+# and becomes the end of the engine chain.
 set chain_pins {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set in_net [port_net $chip "scan_in\[$chain\]"]
-    set start [partition_pins $in_net scan_in*]
+    set start [chain_start_pins $in_net]
     if {[llength $start] != 1} {
         error "scan_in\[$chain\] reaches [llength $start] partition scan inputs, not one"
     }
