@@ -22,6 +22,10 @@ set hold_margin       10
 set eco_setup_margin  5
 set eco_hold_margin   3
 
+# Hold slack kept over the margin where the ECO trims delay cells, for the
+# wire that a trimmed cell leaves to its load (ps)
+set hold_trim_guard   2
+
 # Operating setup slack under which a path's nets and cells are held
 # untouched by the shift mode's hold repair (ps)
 set shift_guard       150

@@ -64,7 +64,8 @@ global_route -start_incremental
 # the electrical limits and then setup go first, by sizing and repeaters, so that the hold repair that
 # follows keeps the setup slack that is there. What that leaves in
 # operation is padded on the branch of each path with setup room, down to
-# no setup margin at all (hold_branches.tcl).
+# no setup margin at all, and the delay cells that paths under the setup
+# margin can do without are taken out again (hold_branches.tcl).
 source flow/juneau_lstm/hold_branches.tcl
 
 # Slew and load limits first. The scan enable's tree is constant under the
@@ -84,8 +85,15 @@ foreach corner {FF SS} {
     foreach miss $left { note "  $miss" }
 }
 summary "func, branches padded"
+lassign [trim_hold_padding func $eco_hold_margin $hold_trim_guard $eco_setup_margin] trimmed trim_nets
+note "func: [dict size $trimmed] delay cells trimmed from paths under the setup margin at SS"
+dict for {name end} $trimmed { note "  $name before $end" }
+set sped [speed_hold_padding func $eco_hold_margin $hold_trim_guard $eco_setup_margin]
+note "func: [dict size $sped] delay cells on faster flavours on paths under the setup margin at SS"
+dict for {name entry} $sped { note "  $name [lindex $entry 0] to [lindex $entry 1] before [lindex $entry 2]" }
+summary "func, hold padding trimmed"
 read_mode_constraints shift
-summary "shift, branches padded"
+summary "shift, hold padding trimmed"
 read_mode_constraints func
 
 # ----------------------------------------------------------------------------
@@ -123,6 +131,8 @@ foreach inst [$chip getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] {} }
     }
 }
+# Nets that a trimmed delay cell joined
+foreach name $trim_nets { dict set touched $name {} }
 set removed 0
 dict for {name entry} $before {
     if {[$chip findInst $name] eq "NULL"} { incr removed }
