@@ -94,6 +94,21 @@ dict for {name entry} $sped { note "  $name [lindex $entry 0] to [lindex $entry 
 summary "func, hold padding trimmed"
 read_mode_constraints shift
 summary "shift, hold padding trimmed"
+
+# Hold before setup at FF: a hold miss there that no branch could pad
+# within its setup slack is padded all the same, since a setup miss at SS
+# costs frequency and a hold miss at FF fails at any. The output stage's
+# read pointer kept -20.3 ps of hold at FF against 12.9 ps of setup at SS
+# (run top_backend_16). At SS the same rule padded the count's shared
+# gates for a miss of 2 ps and moved three ends into setup misses, so it
+# is left to FF.
+foreach mode {func shift} {
+    read_mode_constraints $mode
+    lassign [pad_hold_branches FF $eco_hold_margin -1e6] count left
+    note "$mode FF: $count delay cells where setup cannot pay for them, [llength $left] misses left"
+    foreach miss $left { note "  $miss" }
+    summary "$mode, hold first"
+}
 read_mode_constraints func
 
 # ----------------------------------------------------------------------------
