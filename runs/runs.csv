@@ -31,3 +31,8 @@ pso5,2026-12-21,5a436ac,final routed partition with one-row memory vias of 72 nm
 top_be8,2026-12-21,df24320,top_port3: input port registers on a branch of their own (trial; leaf nets unextracted),-3.0,-3.0,2.8,5035,0,n/a,n/a
 top_be9,2026-12-21,993693c,top_port6: branch length solved on global routes (top sign-off 3 stopped),-0.7,-1.3,-6.2,4921,0,n/a,n/a
 top_be10,2026-12-21,87833f0,top_port7: trim and ECO on OpenRCX parasitics (top sign-off 4: setup -23.6 at SS; hold met),-23.6,-108.2,4.6,4921,0,320667,33465
+top_be11,2026-12-21,bada5da,top_rs: gated chain inputs; read pointer copies and one-level h_tready select (RTL not kept),5.5,0.0,-16.0,3479,0,n/a,n/a
+top_be12,2026-12-22,bada5da,top_rs2: registered h output stage (RTL not kept; stopped in detailed route; global-route figures),-81.5,-3636.1,n/a,6976,n/a,n/a,n/a
+top_be13,2026-12-22,bada5da,top_rs3: registered h output stage on the port clock branch (not kept; stopped in the ECO; routed figures),-60.5,-2580.5,-17.8,512,0,n/a,n/a
+top_be14,2026-12-22,bada5da,top_rs4: eight read pointer copies (not kept; stopped after the tree),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+top_be15,2026-12-22,bada5da,top_rs6: registered h output stage with AND and XOR select (not kept; stopped in the ECO; routed figures),-33.6,-1579.1,-19.3,4051,0,n/a,n/a
