@@ -1021,3 +1021,10 @@ next states computed without it (commit 20d725c), because the routed top
 of run top_backend_4 reported a hold miss of 43 ps at FF on a path from
 ``h_tready`` that had only 10 ps of setup at SS. The function is
 unchanged, and the top's bench, coverage and mutant checks pass on it.
+
+A second change followed: each top chain input passes an AND gate with
+``scan_mode`` before its partition (commit d0d6ad1, section 8.2), because
+top sign-off 4 reported a setup miss of 23.6 ps at SS on ``scan_in[15]``,
+which crossed the die to partition 7 in operation although it carries no
+data there. The function in both modes is unchanged, and the top's bench,
+coverage and mutant checks pass on it.
