@@ -10,8 +10,9 @@ The plan was reviewed against the requirements before any design work. Each
 fault was shown by working a concrete case through the plan: area and pin
 counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. A second reading of
-the plan found four more faults, C1 to C4. The plan was fixed for every fault,
-and the specification and the interface document hold the fixed design.
+the plan found four more faults, C1 to C4, and the layout runs two, D1 and
+D2. The plan was fixed for every fault but D2, and the specification and
+the interface document hold the fixed design.
 
 The following table lists the faults. Severity is high where the fault gives
 wrong results or loses data without a flag, and medium where it breaks a
@@ -102,6 +103,23 @@ C4  The partition analysis feeds each  medium   Partition IR run fed only  parti
     in neither share.                           shares at 1.25 x peak
                                                 against 3% (section
                                                 10.4).
+D1  The top chain inputs run from the  medium   Each chain input passes an top sign-off 5    closed
+    west strip to the far partitions'           AND gate with scan_mode
+    chains. In operation such a wire            at the top, so func mode's
+    carries no data but crosses the             case analysis ends the
+    die under the core period, and              path there (section 8.2).
+    ``scan_in[15]`` missed setup by
+    23.6 ps.
+D2  The output stage's registers       medium   Open. Registered outputs,  top sign-off 5    open
+    capture ``h_tready`` and start the          pointer copies and a one-
+    ``h_tdata`` paths. With 610 ps              level selection were
+    outside on each side, the 5%                tried (runs top_backend_11
+    derates on a 700 ps tree and the            to 15); none routed
+    hold that the derated reference             better. Hold comes first
+    asks at FF, the read pointer has            and the read pointer's
+    no clock time that meets input              input path misses setup
+    setup, input hold and output                at SS.
+    setup together.
 === ================================== ======== ========================== ================= =======
 
 A fault is closed when its covering run has passed. Every named testbench
