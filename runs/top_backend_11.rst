@@ -2,9 +2,9 @@
 .. top_backend_11.rst : top with gated chain inputs and h_tready one level deep
 .. ============================================================================
 
-==========================================================================
+====================================================================
 Run top_backend_11: gated chain inputs, one-level h_tready selection
-==========================================================================
+====================================================================
 
 Cause
 =====

@@ -2,9 +2,9 @@
 .. top_backend_12.rst : top with a registered h output stage, stopped
 .. ============================================================================
 
-==========================================================
+=======================================================
 Run top_backend_12: registered h output stage (stopped)
-==========================================================
+=======================================================
 
 Change
 ======

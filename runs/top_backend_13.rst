@@ -2,9 +2,9 @@
 .. top_backend_13.rst : registered h output stage on the port clock branch
 .. ============================================================================
 
-=====================================================================
+================================================================
 Run top_backend_13: registered h output stage on the port branch
-=====================================================================
+================================================================
 
 Change
 ======

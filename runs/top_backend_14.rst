@@ -2,9 +2,9 @@
 .. top_backend_14.rst : eight read pointer copies, stopped after the tree
 .. ============================================================================
 
-==============================================================
+=======================================================
 Run top_backend_14: eight read pointer copies (stopped)
-==============================================================
+=======================================================
 
 Change
 ======

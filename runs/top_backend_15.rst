@@ -2,9 +2,9 @@
 .. top_backend_15.rst : registered h output stage, one-polarity selection
 .. ============================================================================
 
-===================================================================
+=================================================================
 Run top_backend_15: registered h output stage, AND and XOR select
-===================================================================
+=================================================================
 
 Change
 ======

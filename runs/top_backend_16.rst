@@ -2,9 +2,9 @@
 .. top_backend_16.rst : top with gated chain inputs, hold trim and hold first
 .. ============================================================================
 
-==================================================================
+===================================================================
 Run top_backend_16: gated chain inputs, hold trim, hold first at FF
-==================================================================
+===================================================================
 
 Change
 ======
@@ -29,17 +29,17 @@ Timing of the final database on its OpenRCX parasitics, read in the layout
 tool with both corners loaded and the budgets moved to the mean (a check of
 the run, not a sign-off figure), in ps:
 
-=============================== ========= ============ ================
-ECO                             Setup, SS Hold, FF     Hold, SS
-=============================== ========= ============ ================
-without hold first              +0.4      -20.3 func,  -0.4 (count[1])
-                                          -22.7 shift
-                                          (read pointer)
-hold first at SS and FF         -60.4     +2.8         +2.8
-                                (4 ends)
-hold first at FF                -60.4     +4.1         -0.1 (count[1])
-                                (3 ends)
-=============================== ========= ============ ================
+======================= ========= ================== ================
+ECO                     Setup, SS Hold, FF           Hold, SS
+======================= ========= ================== ================
+without hold first      +0.4      -20.3 func, -22.7  -0.4 (count[1])
+                                  shift (read
+                                  pointer)
+hold first at SS and FF -60.4     +2.8               +2.8
+                        (4 ends)
+hold first at FF        -60.4     +4.1               -0.1 (count[1])
+                        (3 ends)
+======================= ========= ================== ================
 
 Without the last step every setup end met and the read pointer missed hold
 at FF: its ``h_tready`` path had 12.9 ps of setup at SS, less than one delay

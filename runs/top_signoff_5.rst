@@ -2,9 +2,9 @@
 .. top_signoff_5.rst : fifth whole sign-off run of the top
 .. ============================================================================
 
-=================================================
+================================================
 Top sign-off 5: the routed top of top_backend_16
-=================================================
+================================================
 
 Run
 ===
@@ -47,7 +47,8 @@ at FF. The chain input path of top sign-off 4 is gone, and so are its
 ``x_tdata`` misses. The levels item failed because the partition's bench
 includes the top's RTL, which the gated chain inputs changed after
 partition sign-off 5; the partition was signed off again on the same
-layout (partition sign-off 6) and the item run again, as its record says.
+layout (partition sign-off 6, SIGNOFF PASS), and the levels item, run again
+alone, then passes.
 
 ====================== ================== ==================
 Figure                 Top sign-off 4     Top sign-off 5
