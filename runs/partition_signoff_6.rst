@@ -19,7 +19,7 @@ Run
 ===
 
 ``signoff run signoff/lstm_partition.toml -j 12 --record --out
-build/signoff/lstm_partition`` at commit af3584d on the layout of
+build/signoff/lstm_partition`` at commit d3e30c5 on the layout of
 partition sign-off 5 (commit 5a436ac), 36 minutes. Then the top's levels
 item alone: ``signoff run signoff/juneau_lstm.toml --only levels --out
 /var/cache/juneau/so_levels/juneau_lstm``.

@@ -37,4 +37,4 @@ top_be13,2026-12-22,bada5da,top_rs3: registered h output stage on the port clock
 top_be14,2026-12-22,bada5da,top_rs4: eight read pointer copies (not kept; stopped after the tree),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 top_be15,2026-12-22,bada5da,top_rs6: registered h output stage with AND and XOR select (not kept; stopped in the ECO; routed figures),-33.6,-1579.1,-19.3,4051,0,n/a,n/a
 top_be16,2026-12-22,71057c0,top_head: gated chain inputs; ECO hold trim and hold first at FF (top sign-off 5: setup -60.0 at SS on 3 ends; hold met),-60.0,-66.8,5.6,2384,0,320667,36281
-pso6,2026-12-22,af3584d,layout of pso5 signed off again after the top RTL change (sign-off 6 PASS; top levels item passes alone),41.0,0.0,6.8,40,0,4647,28897
+pso6,2026-12-22,d3e30c5,layout of pso5 signed off again after the top RTL change (sign-off 6 PASS; top levels item passes alone),41.0,0.0,6.8,40,0,4647,28897
