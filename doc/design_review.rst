@@ -115,11 +115,14 @@ D2  The output stage's registers       medium   Open. Registered outputs,  top s
     ``h_tdata`` paths. With 610 ps              level selection were
     outside on each side, the 5%                tried (runs top_backend_11
     derates on a 700 ps tree and the            to 15); none routed
-    hold that the derated reference             better. Hold comes first
-    asks at FF, the read pointer has            and the read pointer's
-    no clock time that meets input              input path misses setup
-    setup, input hold and output                at SS.
-    setup together.
+    hold that the derated reference             better. The h ports in one
+    asks at FF, the read pointer has            span overflowed the strip
+    no clock time that meets input              above the spine (runs
+    setup, input hold and output                top_backend_17 and 18).
+    setup together: off the tree its            Hold comes first and the
+    output paths lose 36 ps of                  read pointer's input path
+    reconvergence credit with the               misses setup at SS.
+    reference register.
 === ================================== ======== ========================== ================= =======
 
 A fault is closed when its covering run has passed. Every named testbench
@@ -146,3 +149,11 @@ recorded in the repository's run table.
   (partition sign-off 4). The flat drop, the top's worse rail plus the
   partition's at 1.25 times peak, is (1.168% + 0.267%) x 1.25 = 1.79%, within
   3% (``make flat-ir`` on top sign-off 1 and partition sign-off 4).
+* D2: on the layout of run top_backend_16 the read pointer's output paths
+  share most of their clock path with the reference register of the port
+  budgets, for 75.9 ps of reconvergence credit at SS; its input path gets
+  none. Moved in memory to the port clock branch (``make
+  top-pointer-clock``), it gains hold at FF but its output setup falls from
+  +12.5 ps to between -20.1 and -64.3 ps. Putting the h ports together
+  shortens those output paths, but overflowed the west strip above the
+  spine (runs top_backend_17 and 18).

@@ -38,3 +38,5 @@ top_be14,2026-12-22,bada5da,top_rs4: eight read pointer copies (not kept; stoppe
 top_be15,2026-12-22,bada5da,top_rs6: registered h output stage with AND and XOR select (not kept; stopped in the ECO; routed figures),-33.6,-1579.1,-19.3,4051,0,n/a,n/a
 top_be16,2026-12-22,71057c0,top_head: gated chain inputs; ECO hold trim and hold first at FF (top sign-off 5: setup -60.0 at SS on 3 ends; hold met),-60.0,-66.8,5.6,2384,0,320667,36281
 pso6,2026-12-22,d3e30c5,layout of pso5 signed off again after the top RTL change (sign-off 6 PASS; top levels item passes alone),41.0,0.0,6.8,40,0,4647,28897
+top_be17,2026-12-22,04dbf14,top_h: h ports in one span of the west edge (not kept; detailed route left 23590 violations; figures after the tree on global routes),-99.8,-3222.1,-56.9,4080,23590,n/a,n/a
+top_be18,2026-12-22,04dbf14,top_hb: run 17 with the read pointer on the port clock branch (not kept; global route after the tree stopped on congestion; figures after the tree on placement estimates),2.1,0.0,10.0,n/a,n/a,n/a,n/a
