@@ -84,8 +84,11 @@ proc hold_slack_at {end corner} {
 
 # Pads the hold misses of one corner under the loaded mode, one delay cell
 # at a time, each kept only while the slow-corner setup slack through the
-# padded pin stays at the margin; returns the number of delay cells inserted
-# and the misses left.
+# padded pin stays at the margin and while it raises the endpoint's hold
+# slack: where the worst hold path to the endpoint passes another pin, a cell
+# on this one gains nothing, and with no setup bound (the ECO's last step)
+# the padding would not end (run top_backend_19 stopped out of memory).
+# Returns the number of delay cells inserted and the misses left.
 proc pad_hold_branches {corner margin setup_margin} {
     global hold_pad_cell hold_pad_tie
     set inserted 0
@@ -119,8 +122,13 @@ proc pad_hold_branches {corner margin setup_margin} {
                     remove_buffers [list $cell]
                     break
                 }
+                set padded [hold_slack_at $end $corner]
+                if {$padded <= $slack} {
+                    remove_buffers [list $cell]
+                    break
+                }
                 incr inserted
-                set slack [hold_slack_at $end $corner]
+                set slack $padded
             }
         }
         if {$slack < $margin} {

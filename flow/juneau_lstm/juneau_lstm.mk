@@ -58,10 +58,10 @@ $(eval $(call top_stamp,scan,$(TOP_FLOW)/scan_swap.tcl $(TOP_SETUP) flow/lib/net
 $(eval $(call top_stamp,place,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_SETUP) flow/lib/netlist.tcl sdc/juneau_lstm.sdc))
 $(eval $(call top_stamp,global_route,$(TOP_FLOW)/global_route.tcl $(TOP_SETUP) sdc/juneau_lstm.sdc))
 $(eval $(call top_stamp,cts,$(TOP_FLOW)/cts.tcl $(TOP_BACKEND_FILES)))
-$(eval $(call top_stamp,route,$(TOP_FLOW)/route.tcl $(TOP_BACKEND_FILES)))
+$(eval $(call top_stamp,route,$(TOP_FLOW)/route.tcl $(TOP_FLOW)/hold_branches.tcl $(TOP_BACKEND_FILES)))
 $(eval $(call top_stamp,clock_trim,$(TOP_FLOW)/clock_trim.tcl $(TOP_BACKEND_FILES)))
 $(eval $(call top_stamp,finish,$(TOP_FLOW)/finish.tcl $(TOP_BACKEND_FILES)))
-$(eval $(call top_stamp,eco,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_slew.tcl $(TOP_BACKEND_FILES)))
+$(eval $(call top_stamp,eco,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/hold_branches.tcl $(TOP_FLOW)/clock_slew.tcl $(TOP_BACKEND_FILES)))
 $(eval $(call top_stamp,views,$(TOP_FLOW)/views.tcl sdc/juneau_lstm.sdc))
 
 # ----------------------------------------------------------------------------
