@@ -84,13 +84,18 @@ proc hold_slack_at {end corner} {
 
 # Pads the hold misses of one corner under the loaded mode, one delay cell
 # at a time, each kept only while the slow-corner setup slack through the
-# padded pin stays at the margin and while it raises the endpoint's hold
-# slack: where the worst hold path to the endpoint passes another pin, a cell
-# on this one gains nothing, and with no setup bound (the ECO's last step)
-# the padding would not end (run top_backend_19 stopped out of memory).
-# Returns the number of delay cells inserted and the misses left.
+# padded pin stays at the margin. With no setup bound (a margin of -1e5 ps
+# or below, the ECO's last step) a cell is kept only while it raises the
+# endpoint's hold slack: where the worst hold path to the endpoint passes
+# another pin, a cell on this one gains nothing, and the padding would not
+# end (run top_backend_19 stopped out of memory). A pin takes at most
+# hold_pad_limit cells, since one with no constrained setup path has no
+# bound either. Returns the number of delay cells inserted and the misses
+# left.
+set hold_pad_limit 50
+
 proc pad_hold_branches {corner margin setup_margin} {
-    global hold_pad_cell hold_pad_tie
+    global hold_pad_cell hold_pad_tie hold_pad_limit
     set inserted 0
     set left {}
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
@@ -115,7 +120,8 @@ proc pad_hold_branches {corner margin setup_margin} {
         set slack [hold_slack_at $end $corner]
         if {$best ne ""} {
             lassign [pin_location_um $best] x y
-            while {$slack < $margin} {
+            set cells 0
+            while {$slack < $margin && $cells < $hold_pad_limit} {
                 set cell [insert_buffer -buffer_cell $hold_pad_cell -load_pins [list $best] -location [list $x $y] \
                               -buffer_name hold_branch -net_name hold_branch]
                 if {[setup_slack_through $best] < $setup_margin} {
@@ -123,11 +129,12 @@ proc pad_hold_branches {corner margin setup_margin} {
                     break
                 }
                 set padded [hold_slack_at $end $corner]
-                if {$padded <= $slack} {
+                if {$setup_margin <= -1e5 && $padded <= $slack} {
                     remove_buffers [list $cell]
                     break
                 }
                 incr inserted
+                incr cells
                 set slack $padded
             }
         }
