@@ -40,3 +40,6 @@ top_be16,2026-12-22,71057c0,top_head: gated chain inputs; ECO hold trim and hold
 pso6,2026-12-22,d3e30c5,layout of pso5 signed off again after the top RTL change (sign-off 6 PASS; top levels item passes alone),41.0,0.0,6.8,40,0,4647,28897
 top_be17,2026-12-22,04dbf14,top_h: h ports in one span of the west edge (not kept; detailed route left 23590 violations; figures after the tree on global routes),-99.8,-3222.1,-56.9,4080,23590,n/a,n/a
 top_be18,2026-12-22,04dbf14,top_hb: run 17 with the read pointer on the port clock branch (not kept; global route after the tree stopped on congestion; figures after the tree on placement estimates),2.1,0.0,10.0,n/a,n/a,n/a,n/a
+top_be19,2026-12-22,f45985e,top_sp: spine of exactly 12.0 um (not kept; ECO closed after its unbounded hold step was fixed; flow's final figures),-113.7,-8275.0,-7.2,7256,0,n/a,n/a
+top_be20,2026-12-22,fdb69b7,top_v16: run 16 rebuilt from the route with a padding stop in every step (not kept; flow's final figures),-66.1,-1385.5,-0.3,2388,0,n/a,n/a
+top_be21,2026-12-22,433d04d,top_v16b: run 16 rebuilt from the route with the stop in the ECO's unbounded step only (layout identical to run 16; flow's final figures),-59.7,-1573.7,-6.3,2384,0,n/a,n/a

@@ -34,11 +34,11 @@ the detailed route.
 
 .. code-block:: text
 
-   global route          overflow 6,081 tracks   (run 16: 3,848)
+   global route          overflow 6,081 tracks   (run 16: 3,772)
    after the tree        overflow 4,080 tracks   (run 16: 2,384)
                          setup -99.8 ps, TNS -3,222 ps (run 16: -47.9, -753)
    detailed route        23,590 violations after 11 rounds (run 16: none)
-                         97% of them at x 0 to 30 um, y 140 to 220 um
+                         98% of them at x below 30 um, 93% at y 140 to 220 um
    extraction            refused the shorted layout (4,550 faults)
 
 The read pointer's path to ``h_tdata`` shrank to four inverters, a buffer
