@@ -25,8 +25,10 @@ set_design_rules -same_polarity
 
 # Design
 # The spine pipeline keeps its border, so that every one of its cells
-# carries its path and the floorplan can place it at its column.
-set_keep_hierarchy -in_place spine_pipeline
+# carries its path and the floorplan can place it at its column. The output
+# stage's ready selection keeps its border, so that h_tready passes one
+# level of selection before the registers.
+set_keep_hierarchy -in_place {spine_pipeline ready_select}
 read_rtl -top $design {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
