@@ -23,6 +23,7 @@
     "rtl/event_stretch.sv",
     "rtl/clock_reset.sv",
     "rtl/stream_in.sv",
+    "rtl/ready_select.sv",
     "rtl/stream_out.sv",
     "rtl/weight_dispatch.sv",
     "rtl/broadcaster.sv",

@@ -19,9 +19,10 @@ of the vector and weight ports goes straight to a flop, and every output of
 those ports comes straight from one. The exceptions are ``x_tready`` and
 ``wt_tready``, which pass one AND gate with a flop that the asynchronous core
 reset clears, so that they fall as soon as ``rst_core_n`` is asserted, and
-``h_tdata`` and ``h_tlast``, which pass one 2:1 multiplexer after the flops
-of the two-entry output buffer, so that ``h_tready`` reaches only its
-pointer, count and valid flops.
+``h_tready``, which passes one level of selection (``ready_select``: an AND
+gate and an exclusive OR) before the head, count, valid and last-accepted
+flops of the two-entry output buffer. ``h_tvalid``, ``h_tdata`` and
+``h_tlast`` come straight from the head entry's flops.
 
 ================== ===== ======= ========= ==================================
 Port               Dir   Width   Clock     Function
@@ -106,6 +107,11 @@ The vectors leave in timestep order. ``h_tvalid`` may stay high with
 accepted, the element-wise phase of timestep t+1 does not start, because the
 hidden buffer holds one vector. Back-pressure on h therefore stops the x
 stream through the credits, and no beat is lost or changed.
+
+A core reset clears the output buffer: from the rise of ``rst_core_n`` until
+the first beat of the next vector is offered, ``h_tvalid``, ``h_tdata`` and
+``h_tlast`` are all 0. At other times ``h_tdata`` and ``h_tlast`` carry no
+meaning while ``h_tvalid`` is low.
 
 4. Weight load (wt)
 ===================

@@ -1028,3 +1028,15 @@ top sign-off 4 reported a setup miss of 23.6 ps at SS on ``scan_in[15]``,
 which crossed the die to partition 7 in operation although it carries no
 data there. The function in both modes is unchanged, and the top's bench,
 coverage and mutant checks pass on it.
+
+A third change followed: ``stream_out`` drives ``h_tvalid``, ``h_tdata``
+and ``h_tlast`` straight from the flops of a head entry, with a tail entry
+behind it, and ``h_tready`` passes one AND gate and one exclusive OR on
+each of the 69 flops that it steers (``ready_select``). Top sign-off 5
+reported a setup miss of 60.0 ps at SS on ``h_tready`` into the read
+pointer that selected the h bits: with 610 ps outside on each side, a
+register that captures an input needs the port clock branch, and off the
+clock tree the read pointer's output paths lost their reconvergence credit
+with the reference register (review item D2). The transfers are unchanged;
+after a core reset the h ports are all 0 until the first beat is offered
+(interface document, section 3), which the bench checks.

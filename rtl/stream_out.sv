@@ -19,69 +19,70 @@ module stream_out (
     output logic        accepted_last
 );
 
-    logic [63:0] entry_data [2];
-    logic [1:0]  entry_last;
-    logic [1:0]  count;
-    logic        read_pointer;
-    logic        write_pointer;
-    logic        push;
-    logic        pop;
-    logic [1:0]  count_held;
-    logic [1:0]  count_popped;
-    logic [1:0]  count_next;
+    // The head entry drives the h ports straight from its flops, and the tail
+    // entry holds a second beat while the head waits. h_tready reaches only
+    // the one selection in ready_select ahead of the head, count, valid and
+    // last-accepted flops; both next states that it chooses between, reset
+    // included, are computed without it. A pop takes place where h_tready is
+    // high while h_tvalid is, so the state when ready is that of a pop
+    // whenever h_tvalid is high. The tail is written by every push into a
+    // buffer that is not empty, whatever h_tready does.
+    logic [64:0]  head;
+    logic [64:0]  tail;
+    logic [64:0]  fill_beat;
+    logic [64:0]  head_if_ready;
+    logic [64:0]  head_if_idle;
+    logic [1:0]   count;
+    logic         push;
+    logic [1:0]   count_held;
+    logic [1:0]   count_popped;
+    logic [1:0]   count_if_ready;
+    logic         valid_if_ready;
+    logic         valid_if_idle;
+    logic [68:0]  state_if_ready;
+    logic [68:0]  state_if_idle;
+    logic [68:0]  state_next;
 
-    // h_tready reaches only the pointer, count and valid flops, and the
-    // entries never move. The beat shown is selected by the read pointer
-    // flop, so h_tdata and h_tlast pass one multiplexer after their flops.
-    // h_tready arrives late from outside and also needs hold padding, so it
-    // only selects between next states computed without it.
-    assign push         = fill_valid;
-    assign pop          = h_tvalid && h_tready;
-    assign fill_ready   = count != 2'd2;
-    assign count_held   = count + {1'b0, push};
-    assign count_popped = count_held - 2'd1;
-    assign count_next   = pop ? count_popped : count_held;
+    assign push           = fill_valid;
+    assign fill_ready     = count != 2'd2;
+    assign fill_beat      = {fill_last, fill_data};
+    assign count_held     = count + {1'b0, push};
+    assign count_popped   = count_held - 2'd1;
+    assign count_if_ready = h_tvalid ? count_popped : count_held;
+    assign valid_if_ready = count_if_ready != 2'd0;
+    assign valid_if_idle  = count_held != 2'd0;
 
-    // Entries
+    // Head: an empty buffer takes the beat pushed; a pop takes the tail when
+    // it holds a beat and otherwise the beat pushed, which is shown only if
+    // one was pushed.
+    assign head_if_idle   = (!h_tvalid && push) ? fill_beat : head;
+    assign head_if_ready  = !h_tvalid ? head_if_idle : ((count == 2'd2) ? tail : fill_beat);
+
+    assign state_if_ready = rst_n ? {count_if_ready, valid_if_ready, h_tvalid && head[64], head_if_ready} : '0;
+    assign state_if_idle  = rst_n ? {count_held, valid_if_idle, 1'b0, head_if_idle} : '0;
+
+    ready_select #(
+        .WIDTH (69)
+    ) u_ready_select (
+        .ready      (h_tready),
+        .when_idle  (state_if_idle),
+        .difference (state_if_ready ^ state_if_idle),
+        .state_next (state_next)
+    );
+
+    // Head, occupancy, valid and the last beat accepted
     always_ff @(posedge clk) begin
-        if (push) begin
-            entry_data[write_pointer] <= fill_data;
+        {count, h_tvalid, accepted_last, head} <= state_next;
+    end
+
+    // Tail
+    always_ff @(posedge clk) begin
+        if (push && h_tvalid) begin
+            tail <= fill_beat;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            entry_last <= 2'b00;
-        end else if (push) begin
-            entry_last[write_pointer] <= fill_last;
-        end
-    end
-
-    // Pointers and occupancy
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            count         <= 2'd0;
-            read_pointer  <= 1'b0;
-            write_pointer <= 1'b0;
-            h_tvalid      <= 1'b0;
-        end else begin
-            count         <= count_next;
-            read_pointer  <= read_pointer ^ pop;
-            write_pointer <= write_pointer ^ push;
-            h_tvalid      <= pop ? (count_popped != 2'd0) : (count_held != 2'd0);
-        end
-    end
-
-    assign h_tdata = entry_data[read_pointer];
-    assign h_tlast = entry_last[read_pointer];
-
-    // Last beat accepted
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            accepted_last <= 1'b0;
-        end else begin
-            accepted_last <= pop && h_tlast;
-        end
-    end
+    assign h_tdata = head[63:0];
+    assign h_tlast = head[64];
 
 endmodule

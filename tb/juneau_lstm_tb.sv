@@ -262,6 +262,7 @@ module juneau_lstm_tb;
   int  reg_since_rise;
   bit  core_port_opened;
   bit  reg_port_opened;
+  bit  h_clear_watch;
 
   // stream drivers
   bit  x_fire;
@@ -442,6 +443,7 @@ module juneau_lstm_tb;
       core_since_rise  = 0;
       core_rise_cycle  = cycle;
       core_port_opened = 1'b0;
+      h_clear_watch    = 1'b1;
     end
   endtask
 
@@ -638,6 +640,17 @@ module juneau_lstm_tb;
                        core_since_fall, x_tready, wt_tready));
       if (h_tvalid !== 1'b0)
         fail("h_tvalid high in or right after a core reset");
+    end
+
+    // h cleared after a core reset: one report a release
+    if (h_clear_watch && rst_core_n === 1'b1) begin
+      if (h_tvalid === 1'b1) begin
+        h_clear_watch = 1'b0;
+      end else if (h_tdata !== 64'h0 || h_tlast !== 1'b0) begin
+        h_clear_watch = 1'b0;
+        fail($sformatf("h not cleared %0d cycles after rst_core_n rose: h_tdata %h h_tlast %b",
+                       core_since_rise, h_tdata, h_tlast));
+      end
     end
 
     // load and timestep exclusion
@@ -1411,9 +1424,12 @@ module juneau_lstm_tb;
     load_case();
     reg_write(REG_IRQ_ENABLE, 32'h5);
 
-    // core reset in mid-traffic
+    // Core reset in mid-traffic. h_tready is low from a few cycles before the
+    // fall until the ports open, so the output buffer is seen to clear with
+    // ready low here and with ready high after the pulse below.
     push_steps(0, 1, 1'b0, serial);
     write_configs(0, 1, serial);
+    h_mode = H_READY_LOW;
     base = int'(x_beats_accepted);
     while (x_beats_accepted < base + (x_offset[1] + 1) / 2) @(drive_done);
     core_reset_hold = 4;
@@ -1431,6 +1447,7 @@ module juneau_lstm_tb;
     reg_check(REG_STATUS, 32'h2, 32'h2);
     while (x_beats_accepted == base && wt_first_edge < 0) @(drive_done);
     $display("reset_core: first transfer %0d cycles after rst_core_n rose", cycle - core_rise_cycle);
+    h_mode = H_READY_HIGH;
     wait_traffic_done();
 
     // one-cycle pulse in mid-traffic
@@ -1926,6 +1943,7 @@ module juneau_lstm_tb;
     reg_since_rise           = 1000000;
     core_port_opened         = 1'b1;
     reg_port_opened          = 1'b1;
+    h_clear_watch            = 1'b0;
     x_fire                   = 1'b0;
     wt_fire                  = 1'b0;
     h_fire                   = 1'b0;
