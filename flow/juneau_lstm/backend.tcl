@@ -43,6 +43,9 @@ proc set_top_layers {} {
 set unbuffered_ports {clk_scan scan_mode scan_en}
 set port_buffer_cell BUFx4_ASAP7_75t_L
 
+# Buffer of the output ports
+set output_port_buffer BUFx4_ASAP7_75t_L
+
 # Clock muxes held beside their ports, and the delay at the root of the
 # register tree
 set clock_mux_cells {

@@ -31,8 +31,11 @@ file delete $report_dir/6_cts_clocks.rpt
 # test inputs, which the layout mode holds by case analysis, and clk_scan,
 # which drives the clock muxes, so these get theirs one by one. Setup
 # repair removed the clk_scan buffer in one run, so all three are kept
-# from it.
-buffer_ports
+# from it. The outputs drive the specification's 10 fF from a BUFx4: the
+# smallest buffer, which buffer_ports takes by default, needed 60 ps at SS
+# for that load, which the output budgets leave no room for.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_port_buffer
 foreach port $unbuffered_ports {
     set cell [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects [get_ports $port]] \
         -buffer_name ${port}_buffer -net_name ${port}_buffered]
@@ -86,7 +89,16 @@ report_clock_arrivals $report_dir/6_cts_clocks.rpt "after the register clock del
 # ----------------------------------------------------------------------------
 # See port_clock.tcl: the registers that capture the operating inputs are
 # clocked after the mean at SS and before it at FF.
+# The paths are repaired for slew, load and setup first, so that the
+# output room that decides which registers may join the branch is read on
+# a repaired netlist: read after the slew repair alone, the read pointer
+# copies had -5 to -49 ps of it (run top_backend_14), and 15 to 29 ps once
+# repaired (run top_backend_11).
 file delete $report_dir/6_port_clock.rpt
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+detailed_placement
+estimate_parasitics -placement
 build_port_clock -placement $report_dir/6_port_clock.rpt
 detailed_placement
 estimate_parasitics -placement

@@ -14,7 +14,7 @@ TOP_SETUP := $(TOP_FLOW)/setup.tcl flow/lib/stage.tcl
 # The top units only: the partition is a Liberty cell of its abstract.
 TOP_SOURCES := rtl/clock_gate.sv rtl/clock_mux.sv rtl/reset_synchronizer.sv \
                rtl/clock_reset.sv rtl/event_stretch.sv rtl/delay_line.sv \
-               rtl/csr_block.sv rtl/stream_in.sv rtl/stream_out.sv \
+               rtl/csr_block.sv rtl/stream_in.sv rtl/ready_select.sv rtl/stream_out.sv \
                rtl/weight_dispatch.sv rtl/broadcaster.sv rtl/layer_sequencer.sv \
                rtl/hidden_buffer.sv rtl/bist_control.sv rtl/spine_pipeline.sv \
                rtl/juneau_lstm.sv

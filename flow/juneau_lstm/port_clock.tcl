@@ -32,23 +32,33 @@ set port_clock_max_chain  60
 set port_clock_tap_ff     200.0
 set port_clock_centre_weight 4.0
 set port_clock_inputs     {x_* h_* wt_*}
-set port_clock_output_room 50.0
+set port_clock_output_room 10.0
 
 # Registers that capture an operating data input through logic alone
 proc port_capture_registers {} {
-    global port_clock_inputs block port_clock_output_room
+    global port_clock_inputs block port_clock_output_room port_clock_lag_ss
     set inputs [lmap port [get_ports $port_clock_inputs] {
         if {[get_property $port direction] ne "input"} continue
         set port
     }]
-    # A register that also starts an output path with little setup slack at
-    # SS stays on the tree, since the branch clocks it later there.
+    # A register that also starts an output path stays on the tree where
+    # that path's setup slack at SS, less the delay by which the branch
+    # clocks the register later there (up to the mean and the lag), falls
+    # under the room. A fixed room of 50 ps, read before any repair, kept
+    # the output stage's flops on the tree, where they were clocked 33 ps
+    # before the reference at SS and 16 ps after it at FF, and their
+    # h_tready paths then had no window for both hold and setup (runs
+    # top_backend_11 and 12).
+    set aim_ss [expr {[mean_clock_arrival clk_core SS] + $port_clock_lag_ss}]
     set launchers {}
     foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
         if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} continue
         set path [find_timing_paths -path_delay max -corner SS -from $pin -to [all_outputs] -group_path_count 1]
-        if {$path eq "" || [get_property [lindex $path 0] slack] < $port_clock_output_room} {
-            dict set launchers [get_full_name [get_cells -of_objects $pin]] {}
+        set arrival [clock_pin_arrival $pin clk_core SS]
+        set later [expr {$arrival eq "" ? 0.0 : max(0.0, $aim_ss - $arrival)}]
+        if {$path eq "" || [get_property [lindex $path 0] slack] - $later < $port_clock_output_room} {
+            set slack [expr {$path eq "" ? "none" : [format %.1f [get_property [lindex $path 0] slack]]}]
+            dict set launchers [get_full_name [get_cells -of_objects $pin]] [list $slack [format %.1f $later]]
         }
     }
     set registers {}
@@ -58,7 +68,11 @@ proc port_capture_registers {} {
         set master [get_property $inst ref_name]
         if {$master eq $block || [string match ICG* $master]} continue
         if {[get_pins -quiet [get_full_name $inst]/CLK] eq ""} continue
-        if {[dict exists $launchers [get_full_name $inst]]} continue
+        if {[dict exists $launchers [get_full_name $inst]]} {
+            lassign [dict get $launchers [get_full_name $inst]] slack later
+            puts "port clock: [get_full_name $inst] stays on the tree (output slack $slack ps, $later ps later on the branch)"
+            continue
+        }
         if {[port_clock_gated [get_full_name $inst]]} continue
         dict set registers [get_full_name $inst] {}
     }

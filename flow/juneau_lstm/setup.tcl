@@ -67,11 +67,15 @@ set tie_low    {TIELOx1_ASAP7_75t_L L}
 # and the spine upwards. The column pitch is 570 such steps and 81 pitches of
 # the M7 straps, so that every partition meets the same M7 crossings and its
 # drop run holds for all eight; it leaves a gap of 4.0 um between columns.
+# The west strip is 40 um: at 30 um, the h ports together put 1,020 nets
+# across the strip's width above the spine against 922 tracks (run
+# top_backend_18); at 40 um the top routed with 1,267 tracks of overflow
+# after the tree, against 2,384 at 30 um with the h ports spread.
 set site          asap7sc7p5t
 set site_width    0.054
 set row_height    0.27
 set pin_pitch     0.048
-set west_strip    30.0
+set west_strip    40.0
 set column_pitch  246.24
 set spine_height  12.0
 set columns       4
@@ -99,9 +103,13 @@ set block_m6_offset 0.513
 # cells, the x and weight ports and the scan inputs stood within 62 um
 # beside the spine, one every 0.29 um, and the hold cells of their paths
 # crowded that part of the strip past what the router could close in the
-# routed ECO.
+# routed ECO. The h ports stand together below the x ports, so that
+# h_tready reaches the output stage's 69 flops within 48 um; left to
+# follow the entries they spread over 220 um of the edge (run
+# top_backend_16).
 set port_pitch 1.2
 set port_spans {
+    {h_tvalid h_tready h_tlast h_tdata[*]}       46.0  94.0
     {x_tvalid x_tready x_tlast x_tdata[*]}       95.0 160.0
     {wt_tvalid wt_tready wt_tlast wt_tdata[*]}  170.0 300.0
 }
