@@ -43,3 +43,5 @@ top_be18,2026-12-22,04dbf14,top_hb: run 17 with the read pointer on the port clo
 top_be19,2026-12-22,f45985e,top_sp: spine of exactly 12.0 um (not kept; ECO closed after its unbounded hold step was fixed; flow's final figures),-113.7,-8275.0,-7.2,7256,0,n/a,n/a
 top_be20,2026-12-22,fdb69b7,top_v16: run 16 rebuilt from the route with a padding stop in every step (not kept; flow's final figures),-66.1,-1385.5,-0.3,2388,0,n/a,n/a
 top_be21,2026-12-22,433d04d,top_v16b: run 16 rebuilt from the route with the stop in the ECO's unbounded step only (layout identical to run 16; flow's final figures),-59.7,-1573.7,-6.3,2384,0,n/a,n/a
+top_be22,2026-12-22,433d04d,top_r30: h ports together on a 40 um west strip with the read pointer stage (not kept; flow's final figures on OpenRCX),-76.6,n/a,n/a,2308,0,n/a,n/a
+top_be23,2026-12-22,b210e5e,top_r40: registered h output stage on a 40 um west strip (flow's final figures on OpenRCX),4.0,0.0,6.2,1267,0,n/a,n/a
