@@ -77,6 +77,31 @@ repair_design -slew_margin 10
 read_mode_constraints func
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 summary "func, setup repaired"
+
+# Every input port drives a buffer of its own, as the clock tree stage gave
+# it. buffer_ports passes by a port that already drives a buffer, and setup
+# repair may later take that buffer out: on run top_backend_23, rst_reg_n
+# and scan_in[12] were left on logic this way (top sign-off 6). Such a port
+# gets the port buffer again here, ahead of the hold repair.
+set bare_ports {}
+foreach port [all_inputs -no_clocks] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    set bare 0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] ne "input"} continue
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {![regexp {^(BUF|HB)} $master]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set name [get_full_name $port]
+    regsub -all {[][]} $name _ base
+    insert_buffer -buffer_cell $port_buffer_cell -net $net \
+        -buffer_name ${base}_eco_buffer -net_name ${base}_eco_buffered
+    lappend bare_ports $name
+}
+note "input ports given a buffer again: [llength $bare_ports] ([join $bare_ports {, }])"
+summary "func, port buffers"
 repair_hold_both_modes func $eco_hold_margin $shift_guard
 summary "func, hold repaired"
 foreach corner {FF SS} {
