@@ -11,8 +11,8 @@ fault was shown by working a concrete case through the plan: area and pin
 counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. A second reading of
 the plan found four more faults, C1 to C4, and the layout runs two, D1 and
-D2. The plan was fixed for every fault but D2, and the specification and
-the interface document hold the fixed design.
+D2. The plan was fixed for every fault, and the specification and the
+interface document hold the fixed design.
 
 The following table lists the faults. Severity is high where the fault gives
 wrong results or loses data without a flag, and medium where it breaks a
@@ -110,18 +110,18 @@ D1  The top chain inputs run from the  medium   Each chain input passes an top s
     die under the core period, and              path there (section 8.2).
     ``scan_in[15]`` missed setup by
     23.6 ps.
-D2  The output stage's registers       medium   Open. Registered outputs,  top sign-off 5    open
-    capture ``h_tready`` and start the          pointer copies and a one-
-    ``h_tdata`` paths. With 610 ps              level selection were
-    outside on each side, the 5%                tried (runs top_backend_11
-    derates on a 700 ps tree and the            to 15); none routed
-    hold that the derated reference             better. The h ports in one
-    asks at FF, the read pointer has            span overflowed the strip
-    no clock time that meets input              above the spine (runs
-    setup, input hold and output                top_backend_17 and 18).
-    setup together: off the tree its            Hold comes first and the
-    output paths lose 36 ps of                  read pointer's input path
-    reconvergence credit with the               misses setup at SS.
+D2  The output stage's registers       medium   The h ports are driven     top sign-off 6    closed
+    capture ``h_tready`` and start the          from the flops of a head
+    ``h_tdata`` paths. With 610 ps              entry, ``h_tready``
+    outside on each side, the 5%                steers 69 flops through
+    derates on a 700 ps tree and the            one AND and one exclusive
+    hold that the derated reference             OR each (section 12.4),
+    asks at FF, the read pointer has            on the port clock branch;
+    no clock time that meets input              the h ports stand together
+    setup, input hold and output                on a 40 um west strip
+    setup together: off the tree its            (section 9.2).
+    output paths lose 36 ps of
+    reconvergence credit with the
     reference register.
 === ================================== ======== ========================== ================= =======
 
@@ -152,8 +152,12 @@ recorded in the repository's run table.
 * D2: on the layout of run top_backend_16 the read pointer's output paths
   share most of their clock path with the reference register of the port
   budgets, for 75.9 ps of reconvergence credit at SS; its input path gets
-  none. Moved in memory to the port clock branch (``make
-  top-pointer-clock``), it gains hold at FF but its output setup falls from
+  none. Moved in memory to the port clock branch (``make top-pointer-clock``
+  at commit 2fb55af), it gains hold at FF but its output setup falls from
   +12.5 ps to between -20.1 and -64.3 ps. Putting the h ports together
-  shortens those output paths, but overflowed the west strip above the
-  spine (runs top_backend_17 and 18).
+  shortens those output paths, but overflowed the west strip above the spine
+  (runs top_backend_17 and 18). With the registered head entry driving the h
+  ports, the output stage on the port clock branch and the h ports together
+  on a 40 um strip (run top_backend_23), top sign-off 6 met every setup and
+  hold end: setup +3.6 ps at SS (``x_tdata[2]``), hold +6.3 ps at FF in
+  shift mode (``h_tready`` into the head entry).

@@ -9,7 +9,7 @@ Juneau-LSTM integration notes
 1. Design
 =========
 
-Juneau-LSTM is a hardened block of 1010.8 x 317.3 um in ASAP7 that serves
+Juneau-LSTM is a hardened block of 1021.1 x 317.3 um in ASAP7 that serves
 one LPDDR5X-8533 channel, so the chip carries four of them. Each holds eight
 copies of the hardened partition ``lstm_partition`` under the top level
 ``juneau_lstm``. It runs at 1.0667 GHz, with its ports and registers as given

@@ -662,16 +662,18 @@ cross the macros' M4 supply pins.
 9.2 Top
 -------
 
-The top die is 1010.772 x 317.25 um. A west strip of 29.8 um holds the
-top logic and every top port. The partitions stand in two rows of four, and
-partition ``p`` is in column ``p mod 4`` and row ``p div 4``, as the following
-table gives.
+The top die is 1021.14 x 317.25 um. A west strip of 40.176 um holds the
+top logic and every top port; the h stream's ports stand together in 46 to
+94 um of the west edge, and a strip of 30 um left too few tracks above the
+spine for the nets that this span brings (run top_backend_17). The
+partitions stand in two rows of four, and partition ``p`` is in column
+``p mod 4`` and row ``p div 4``, as the following table gives.
 
 =========== ====== ======== =========================
 Partition   Row    Orient   Lower left (um)
 =========== ====== ======== =========================
-0, 1, 2, 3  bottom R0       (29.808 + 246.24 c, 0.27)
-4, 5, 6, 7  top    MX       (29.808 + 246.24 c, 164.7)
+0, 1, 2, 3  bottom R0       (40.176 + 246.24 c, 0.27)
+4, 5, 6, 7  top    MX       (40.176 + 246.24 c, 164.7)
 =========== ====== ======== =========================
 
 Here ``c = p mod 4``. The bottom row faces north and the mirrored top row

@@ -34,12 +34,13 @@ That is the west strip above the spine, as in run top_backend_17.
 Read pointer clock points on run top_backend_16
 ===============================================
 
-``make top-pointer-clock`` (``scripts/pointer_clock_whatif.tcl``) moved the
-read pointer's clock pin, in memory, from the tree to the port branch's
-trunk and to the end of its delay chain, straight or through a leaf buffer,
-on the final database of run top_backend_16 and its OpenRCX parasitics
-(``build/juneau_lstm/reports/pointer_clock_whatif.rpt``; mean arrival
-720.7 ps at SS and 494.9 ps at FF), in ps:
+``make top-pointer-clock`` (``scripts/pointer_clock_whatif.tcl`` of commit
+2fb55af, since removed with the read pointer) moved the read pointer's clock
+pin, in memory, from the tree to the port branch's trunk and to the end of
+its delay chain, straight or through a leaf buffer, on the final database of
+run top_backend_16 and its OpenRCX parasitics
+(``build/juneau_lstm/reports/pointer_clock_whatif.rpt``; mean arrival 720.7
+ps at SS and 494.9 ps at FF), in ps:
 
 =========================== ======== ======== ============ ============ =======
 Clock point                 Clock SS Clock FF Output setup Input setup  Hold FF

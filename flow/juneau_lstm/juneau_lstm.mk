@@ -69,7 +69,7 @@ $(eval $(call top_stamp,views,$(TOP_FLOW)/views.tcl sdc/juneau_lstm.sdc))
 # ----------------------------------------------------------------------------
 .PHONY: abstract-top abstract-placed-top synth-top floorplan-top pdn-top place-top \
         route-top ir-top clean-top views-top cts-top grt-top route-top-detail trim-top \
-        final-top gds-top top-views top-pointer-clock
+        final-top gds-top top-views
 
 abstract-top:        $(TOP_ABSTRACT)
 abstract-placed-top: $(PLACED_VIEWS)/lstm_partition.lef
@@ -86,11 +86,6 @@ route-top-detail:    $(TOP_BUILD)/8_route.odb
 trim-top:            $(TOP_BUILD)/clock_trim.txt
 final-top:           $(TOP_BUILD)/final.def
 gds-top:             $(TOP_BUILD)/final.gds
-
-# Clock points of the output stage's read pointer on the final layout, read
-# in memory only (scripts/pointer_clock_whatif.tcl).
-top-pointer-clock: $(TOP_BUILD)/final.odb scripts/pointer_clock_whatif.tcl
-	$(call layout,scripts/pointer_clock_whatif.tcl,$(TOP_BUILD)/logs/pointer_clock_whatif.log)
 
 clean-top:
 	rm -f $(TOP_BUILD)/[1-9]_*.* $(TOP_BUILD)/final.* $(TOP_BUILD)/reports/*.rpt \
