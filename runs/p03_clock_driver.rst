@@ -30,15 +30,15 @@ the same three port entries.
 The following table gives p02 and p03. The RTL changed between them
 (23,984 to 23,723 cells), which moves the worst path more than the driver.
 
-=============================== ========= =========
-Figure                          p02       p03
-=============================== ========= =========
-Synthesized cells               23,984    23,723
+=============================== =========== ===========
+Figure                          p02         p03
+=============================== =========== ===========
+Synthesized cells               23,984      23,723
 Core (um)                       242.6x151.7 242.2x151.5
-Placed cells without taps       26,044    25,814
-Worst setup slack at SS (ps)    +46.0     +23.4
-Worst hold slack at SS (ps)     +18.2     +19.3
-=============================== ========= =========
+Placed cells without taps       26,044      25,814
+Worst setup slack at SS (ps)    +46.0       +23.4
+Worst hold slack at SS (ps)     +18.2       +19.3
+=============================== =========== ===========
 
 Trial clock tree
 ================

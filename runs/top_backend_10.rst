@@ -2,9 +2,9 @@
 .. top_backend_10.rst : top trimmed and repaired on sign-off's parasitics
 .. ============================================================================
 
-====================================================================
+=====================================================================
 Run top_backend_10: trim and ECO on parasitics extracted for sign-off
-====================================================================
+=====================================================================
 
 Cause
 =====

@@ -2,9 +2,9 @@
 .. top_backend_8.rst : top with the input port registers on their own branch
 .. ============================================================================
 
-====================================================================
+======================================================================
 Run top_backend_8: input port registers on a clock branch of their own
-====================================================================
+======================================================================
 
 Cause
 =====
