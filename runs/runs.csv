@@ -46,3 +46,4 @@ top_be21,2026-12-22,433d04d,top_v16b: run 16 rebuilt from the route with the sto
 top_be22,2026-12-22,433d04d,top_r30: h ports together on a 40 um west strip with the read pointer stage (not kept; flow's final figures on OpenRCX),-76.6,n/a,n/a,2308,0,n/a,n/a
 top_be23,2026-12-22,b210e5e,top_r40: registered h output stage on a 40 um west strip (flow's final figures on OpenRCX),4.0,0.0,6.2,1267,0,n/a,n/a
 pso7,2026-12-22,6680e8b,final routed partition rebuilt on a new machine and fed at the 40 um strip's crossings (sign-off 7 PASS; VDD 0.24% VSS 0.29%),41.0,0.0,6.8,40,0,4647,28897
+top_be24,2026-12-22,56d30e4,top_r40b: run 23 rebuilt from synthesis with the input port buffers restored in the ECO (top sign-off 7: setup +3.3 at SS; hold met; SIGNOFF OPEN on the lvs wells tool row),3.3,0.0,6.3,1267,0,323960,35254
