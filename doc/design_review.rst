@@ -148,7 +148,9 @@ recorded in the repository's run table.
   those crossings, the partition's drop is 0.24% VDD and 0.27% VSS
   (partition sign-off 4). The flat drop, the top's worse rail plus the
   partition's at 1.25 times peak, is (1.168% + 0.267%) x 1.25 = 1.79%, within
-  3% (``make flat-ir`` on top sign-off 1 and partition sign-off 4).
+  3% (``make flat-ir`` on top sign-off 1 and partition sign-off 4); on the
+  final layouts it is (1.210% + 0.289%) x 1.25 = 1.88% (top sign-off 7,
+  partition sign-off 7).
 * D2: on the layout of run top_backend_16 the read pointer's output paths
   share most of their clock path with the reference register of the port
   budgets, for 75.9 ps of reconvergence credit at SS; its input path gets
