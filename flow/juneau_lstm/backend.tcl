@@ -57,6 +57,12 @@ set core_clock_mux       u_clock_reset.u_core_clock_mux.u_select
 set clock_delay_cell     BUFx4_ASAP7_75t_L
 set clock_delay_step     10
 set clock_delay_limit    80
+
+# Delay in front of each partition's clock pin: the cell, its delay at SS
+# there (ps; 25 to 30 in run top_backend_25) and the most cells a pin may take
+set partition_delay_cell  BUFx4_ASAP7_75t_L
+set partition_delay_step  28
+set partition_delay_limit 8
 set clock_trim_tolerance 5
 
 # ----------------------------------------------------------------------------
@@ -184,6 +190,21 @@ proc report_clock_arrivals {file label} {
             }
         }
     }
+    # The partitions' registers, at their pins' arrival plus the partition's
+    # own mean latency
+    global block block_views
+    foreach corner [lmap scene [sta::scenes] {$scene name}] {
+        if {![file exists $block_views/${block}_$corner.clock]} continue
+        set arrivals {}
+        foreach pin [dict get $groups partitions] {
+            set arrival [clock_pin_arrival $pin clk_core $corner]
+            if {$arrival ne ""} { lappend arrivals [expr {$arrival + [partition_clock_latency $corner]}] }
+        }
+        if {[llength $arrivals] == 0} continue
+        puts $out [format "%-9s %-6s %-11s %6d %9.1f %9.1f %9.1f   (pin plus the partition's mean latency)" clk_core $corner \
+            part_regs [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+            [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+    }
     close $out
     foreach scene [sta::scenes] {
         report_clock_latency -include_internal_latency -scenes [$scene name] >> $file
@@ -251,4 +272,79 @@ proc balance_register_clock {parasitics} {
     }
     puts [format "clk_reg delay: %d cells (%d added, %d removed), mean arrival at SS %.1f ps against clk_core %.1f ps" \
         $count $added $removed $reg_mean $core_mean]
+}
+# ----------------------------------------------------------------------------
+# Partition clock delay
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival at the engine's
+# registers, and the partitions hold eight in nine of them. The tree builder
+# clocks each partition pin so that the partition's latest internal sink
+# meets the top's registers, which leaves the mean of the partition's
+# registers 37 ps before the top's at SS and 23 ps at FF (flat run on the
+# layout of run top_backend_24). The top's own sign-off counts its port
+# paths from the mean of the top's registers, and the flat run from the
+# engine's: a port path then meets hold in one and misses it in the other.
+# Delay cells in front of each partition's clock pin bring the mean arrival
+# of the partition's registers at SS to that of the top's registers, as
+# many cells as the gap holds steps, rounded. The tree stage sets them on
+# placement estimates, and the ECO adds what the extracted wires still ask
+# for; none is taken out. The partition's own mean latency comes from its
+# views folder (lstm_partition_CORNER.clock).
+proc partition_clock_latency {corner} {
+    global block block_views
+    set name $block_views/${block}_$corner.clock
+    set file [open $name]
+    set text [read $file]
+    close $file
+    if {![regexp {mean_clock_latency_ps\s+([-0-9.]+)} $text -> latency]} { error "$name: no mean_clock_latency_ps" }
+    return $latency
+}
+
+proc partition_register_arrival {pin corner} {
+    set arrival [clock_pin_arrival $pin clk_core $corner]
+    if {$arrival eq ""} { error "no clk_core arrival at [get_full_name $pin] at $corner" }
+    return [expr {$arrival + [partition_clock_latency $corner]}]
+}
+
+proc balance_partition_clock {parasitics} {
+    global partition_delay_cell partition_delay_step partition_delay_limit
+    set chip [ord::get_db_block]
+    set dbu  [$chip getDefUnits]
+    set top_mean [mean_register_arrival clk_core SS]
+    set pins [dict get [clock_pin_groups] partitions]
+    set start {}
+    set added {}
+    foreach pin $pins {
+        set inst_name [get_full_name [get_property $pin instance]]
+        set box [[[$chip findInst $inst_name] findITerm clk] getBBox]
+        set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+        set gap [expr {[partition_register_arrival $pin SS] - $top_mean}]
+        set count [expr {max(0, round(-$gap / $partition_delay_step))}]
+        if {$count > $partition_delay_limit} { error "$inst_name clock delay needs $count cells" }
+        for {set k 0} {$k < $count} {incr k} {
+            # insert_buffer appends a number to the names it is given.
+            set stem partition_clock_delay_${inst_name}_
+            set cell [insert_buffer -buffer_cell $partition_delay_cell -load_pins [list $pin] -location $location \
+                -buffer_name $stem -net_name ${stem}net]
+            set_dont_touch $cell
+            [[[$chip findInst [get_full_name $cell]] findITerm Y] getNet] setSigType CLOCK
+        }
+        dict set start $inst_name $gap
+        dict set added $inst_name $count
+    }
+    if {$parasitics ne ""} { estimate_parasitics $parasitics }
+    set lines {}
+    set top_mean_ff [mean_register_arrival clk_core FF]
+    foreach pin $pins {
+        set inst_name [get_full_name [get_property $pin instance]]
+        set cells 0
+        foreach inst [$chip getInsts] {
+            if {[string match partition_clock_delay_${inst_name}_* [$inst getName]]} { incr cells }
+        }
+        lappend lines [format "partition clock delay: %s %d cells added, %d in all; register mean against the top's at SS %.1f ps before, %.1f ps after (FF %.1f ps)" \
+            $inst_name [dict get $added $inst_name] $cells [dict get $start $inst_name] \
+            [expr {[partition_register_arrival $pin SS] - $top_mean}] \
+            [expr {[partition_register_arrival $pin FF] - $top_mean_ff}]]
+    }
+    return $lines
 }

@@ -77,6 +77,19 @@ estimate_parasitics -placement
 report_clock_arrivals $report_dir/6_cts_clocks.rpt "after the tree"
 
 # ----------------------------------------------------------------------------
+# Partition clock delay
+# ----------------------------------------------------------------------------
+# See backend.tcl: the partitions' registers are brought to the mean arrival
+# of the top's, so that the port budgets count from one mean at both levels.
+set partition_delay [balance_partition_clock -placement]
+detailed_placement
+estimate_parasitics -placement
+puts [join $partition_delay \n]
+set out [open $report_dir/6_cts_clocks.rpt a]
+puts $out [join $partition_delay \n]
+close $out
+
+# ----------------------------------------------------------------------------
 # Register clock delay
 # ----------------------------------------------------------------------------
 balance_register_clock -placement

@@ -58,6 +58,13 @@ foreach inst [$chip getInsts] {
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# Partition clock delay
+# ----------------------------------------------------------------------------
+# The cells that the tree stage set on placement estimates are completed on
+# the extracted wires (backend.tcl), ahead of any repair.
+foreach line [balance_partition_clock ""] { note $line }
+
+# ----------------------------------------------------------------------------
 # Setup, then what hold still misses
 # ----------------------------------------------------------------------------
 # The port paths had their hold repair on global routes; on extracted wires

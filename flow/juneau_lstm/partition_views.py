@@ -22,10 +22,11 @@ target = Path(sys.argv[2])
 target.mkdir(parents=True, exist_ok=True)
 
 # ----------------------------------------------------------------------------
-# Liberty views, layout, netlist and parasitics
+# Liberty views, register clock latencies, layout, netlist and parasitics
 # ----------------------------------------------------------------------------
 for corner in ("SS", "TT", "FF"):
     shutil.copy2(source / "views" / f"lstm_partition_{corner}.lib", target)
+    shutil.copy2(source / "views" / f"lstm_partition_{corner}.clock", target)
 for suffix in ("gds", "v", "spef"):
     shutil.copy2(source / f"11_final.{suffix}", target / f"lstm_partition.{suffix}")
 
