@@ -46,6 +46,11 @@ set port_buffer_cell BUFx4_ASAP7_75t_L
 # Buffer of the output ports
 set output_port_buffer BUFx4_ASAP7_75t_L
 
+# Filler cells, which the netlists leave out
+set filler_cells [lmap cell {FILLER FILLERxp5 FILLER FILLERxp5 FILLER FILLERxp5} flavour {L L R R SL SL} {
+    string cat $cell _ASAP7_75t_ $flavour
+}]
+
 # Clock muxes held beside their ports, and the delay at the root of the
 # register tree
 set clock_mux_cells {

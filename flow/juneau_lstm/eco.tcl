@@ -205,15 +205,15 @@ detailed_route -output_drc $report_dir/10_eco_drc.rpt -verbose 1 \
     -via_in_pin_bottom_layer M1 -via_in_pin_top_layer $via_in_pin_top
 set_thread_count $threads
 
-# An edit that the router cannot close is not kept: the final database is
+# An edit that the router cannot close is not kept: the ECO's database is
 # then the routed one, unchanged, and the report says so.
 set stream [open $report_dir/10_eco_drc.rpt]
 set route_violations [regexp -all -line {^violation type:} [read $stream]]
 close $stream
 if {$route_violations > 0} {
-    note "ECO route left $route_violations violations: the edits are dropped and the final database is the routed one"
+    note "ECO route left $route_violations violations: the edits are dropped and the ECO's database is the routed one"
     foreach suffix {odb def v} {
-        file copy -force $build_dir/9_routed.$suffix $build_dir/final.$suffix
+        file copy -force $build_dir/9_routed.$suffix $build_dir/10_eco.$suffix
     }
     close $log
     exit
@@ -223,27 +223,24 @@ note "ECO route closed with no violation"
 # ----------------------------------------------------------------------------
 # Fill and supplies
 # ----------------------------------------------------------------------------
-set fillers [lmap cell {FILLER FILLERxp5 FILLER FILLERxp5 FILLER FILLERxp5} flavour {L L R R SL SL} {
-    string cat $cell _ASAP7_75t_ $flavour
-}]
-filler_placement $fillers
+filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Final database
+# ECO database
 # ----------------------------------------------------------------------------
 # Written before extraction, which drops the router's patches.
-write_db  $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells [concat $fillers $tap_cell] $build_dir/final.v
+write_db  $build_dir/10_eco.odb
+write_def $build_dir/10_eco.def
+write_verilog -remove_cells [concat $filler_cells $tap_cell] $build_dir/10_eco.v
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final_layout.spef
-foreach corner {SS FF} { read_spef -corner $corner $build_dir/final_layout.spef }
+write_spef $build_dir/10_eco_layout.spef
+foreach corner {SS FF} { read_spef -corner $corner $build_dir/10_eco_layout.spef }
 read_mode_constraints func
-summary "func, final"
+summary "func, ECO routed"
 read_mode_constraints shift
-summary "shift, final"
+summary "shift, ECO routed"
 close $log

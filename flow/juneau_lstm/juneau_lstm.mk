@@ -62,6 +62,7 @@ $(eval $(call top_stamp,route,$(TOP_FLOW)/route.tcl $(TOP_FLOW)/hold_branches.tc
 $(eval $(call top_stamp,clock_trim,$(TOP_FLOW)/clock_trim.tcl $(TOP_BACKEND_FILES)))
 $(eval $(call top_stamp,finish,$(TOP_FLOW)/finish.tcl $(TOP_BACKEND_FILES)))
 $(eval $(call top_stamp,eco,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/hold_branches.tcl $(TOP_FLOW)/clock_slew.tcl $(TOP_BACKEND_FILES)))
+$(eval $(call top_stamp,vt_eco,$(TOP_FLOW)/vt_eco.tcl $(TOP_BACKEND_FILES)))
 $(eval $(call top_stamp,views,$(TOP_FLOW)/views.tcl sdc/juneau_lstm.sdc))
 
 # ----------------------------------------------------------------------------
@@ -88,7 +89,7 @@ final-top:           $(TOP_BUILD)/final.def
 gds-top:             $(TOP_BUILD)/final.gds
 
 clean-top:
-	rm -f $(TOP_BUILD)/[1-9]_*.* $(TOP_BUILD)/final.* $(TOP_BUILD)/reports/*.rpt \
+	rm -f $(TOP_BUILD)/[1-9]_*.* $(TOP_BUILD)/10_*.* $(TOP_BUILD)/final.* $(TOP_BUILD)/reports/*.rpt \
 	      $(TOP_BUILD)/sources_*.csv $(TOP_BUILD)/power_sources.toml $(TOP_BUILD)/clock_trim.txt
 
 # ----------------------------------------------------------------------------
@@ -185,9 +186,19 @@ $(TOP_BUILD)/9_routed.spef: $(TOP_BUILD)/9_routed.def $(TOP_FLOW)/extract.tcl
 # Routed ECO
 # ----------------------------------------------------------------------------
 # Hold on the port paths, and what setup still misses, repaired on the
-# extracted routed database. Its result is the final database.
-$(TOP_FINAL) &: $(TOP_ROUTED) $(TOP_BUILD)/9_routed.spef $(TOP_STAMPS)/eco.sha
+# extracted routed database. The setup misses that its route and extraction
+# leave are then taken to faster threshold voltages on the ECO's extracted
+# database, which moves no wire; that gives the final database.
+TOP_ECO := $(addprefix $(TOP_BUILD)/10_eco.,odb def v)
+
+$(TOP_ECO) &: $(TOP_ROUTED) $(TOP_BUILD)/9_routed.spef $(TOP_STAMPS)/eco.sha
 	time $(call layout,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/logs/10_eco.log)
+
+$(TOP_BUILD)/10_eco.spef: $(TOP_BUILD)/10_eco.def $(TOP_FLOW)/extract.tcl
+	time $(call extract,$(TOP_BUILD)/10_eco.def,$@,$(TOP_BUILD)/logs/10_eco_extract.log)
+
+$(TOP_FINAL) &: $(TOP_ECO) $(TOP_BUILD)/10_eco.spef $(TOP_STAMPS)/vt_eco.sha
+	time $(call layout,$(TOP_FLOW)/vt_eco.tcl,$(TOP_BUILD)/logs/10_vt_eco.log)
 
 $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def $(TOP_FLOW)/extract.tcl
 	time $(call extract,$(TOP_BUILD)/final.def,$@,$(TOP_BUILD)/logs/10_extract.log)
