@@ -10,8 +10,8 @@ The plan was reviewed against the requirements before any design work. Each
 fault was shown by working a concrete case through the plan: area and pin
 counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. A second reading of
-the plan found four more faults, C1 to C4, and the layout runs two, D1 and
-D2. The plan was fixed for every fault, and the specification and the
+the plan found four more faults, C1 to C4, and the layout runs three, D1
+to D3. The plan was fixed for every fault, and the specification and the
 interface document hold the fixed design.
 
 The following table lists the faults. Severity is high where the fault gives
@@ -123,6 +123,19 @@ D2  The output stage's registers       medium   The h ports are driven     top s
     output paths lose 36 ps of
     reconvergence credit with the
     reference register.
+D3  The port budgets count from the    medium   Buffers in front of each   flat timing and   closed
+    mean clock arrival at the                   partition clock pin bring  top sign-off 9
+    engine's registers, eight in nine           the mean arrival of its
+    of them inside the partitions.              registers to that of the
+    The tree builder balanced each              top's, set after the tree
+    partition pin for its latest                and completed on extracted
+    sink, so the partitions' registers          wires in the ECO (section
+    came 37 ps before the top's at SS.          8.1).
+    The top's sign-off counts from the
+    top's registers alone, and the
+    flat run of the engine missed
+    hold on ``h_tready`` by 20.1 ps
+    where the top's sign-off met it.
 === ================================== ======== ========================== ================= =======
 
 A fault is closed when its covering run has passed. Every named testbench
@@ -163,3 +176,9 @@ recorded in the repository's run table.
   on a 40 um strip (run top_backend_23), top sign-off 6 met every setup and
   hold end: setup +3.6 ps at SS (``x_tdata[2]``), hold +6.3 ps at FF in
   shift mode (``h_tready`` into the head entry).
+* D3: on the layout of run top_backend_24 the partitions' 50,168
+  registers were clocked at a mean of 600.2 ps at SS and the top's 6,524
+  at 637.1 ps (406.8 and 429.4 ps at FF). With two buffers in front of each
+  partition clock pin (run top_backend_26), flat timing meets setup and
+  hold at SS and FF in both modes, the worst hold +1.49 ps at FF in shift
+  mode, where it read -12.35 ps before.

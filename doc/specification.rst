@@ -526,6 +526,21 @@ SS and late at FF, which is the wrong way for both the setup and the hold
 of an input path (section 10.2). A register that also starts an output
 path with less than 50 ps of setup slack stays on the core tree.
 
+The partitions hold eight in nine of the engine's registers, and the port
+budgets count from the mean clock arrival over all of them (section 10.2).
+The top's clock tree therefore clocks each partition so that the mean
+arrival of the partition's registers, the arrival at its clock pin plus
+the partition's own mean latency, meets the mean arrival of the top's
+registers at SS. The partition's views stage writes that mean latency for
+each corner (145.2 ps at SS, 108.8 at TT and 89.0 at FF on the layout of
+partition sign-off 7). The tree builder alone balances a partition pin for
+the partition's latest sink, which left its registers 37 ps before the
+top's at SS and 23 ps at FF, so that the top's sign-off, which sees only
+the top's registers, and the flat timing of the engine read every port
+path 20 to 32 ps apart. Buffers in front of each partition clock pin
+close that gap (two at each pin in run top_backend_26), set on placement
+estimates after the tree and completed on extracted wires in the ECO.
+
 8.2 Modes
 ---------
 
@@ -679,7 +694,9 @@ Partition   Row    Orient   Lower left (um)
 Here ``c = p mod 4``. The bottom row faces north and the mirrored top row
 faces south, so both face the 12.15 um spine between them: the spine snaps
 up to whole rows and stands 0.15 um over the 12 um channel limit, an open
-item. The column pitch
+item. Snapped down to 11.88 um (run top_backend_27), the top met its own
+timing, but flat timing of the engine missed hold at FF by 1.4 ps on port
+paths. The column pitch
 of 246.24 um is a multiple of the 0.432 um step of the site and the M5 pin
 track, and holds exactly 81 pitches of the M7 straps (3.04 um), so every
 partition meets the same M7 crossings. The gaps between partitions in a row

@@ -47,3 +47,7 @@ top_be22,2026-12-22,433d04d,top_r30: h ports together on a 40 um west strip with
 top_be23,2026-12-22,b210e5e,top_r40: registered h output stage on a 40 um west strip (flow's final figures on OpenRCX),4.0,0.0,6.2,1267,0,n/a,n/a
 pso7,2026-12-22,6680e8b,final routed partition rebuilt on a new machine and fed at the 40 um strip's crossings (sign-off 7 PASS; VDD 0.24% VSS 0.29%),41.0,0.0,6.8,40,0,4647,28897
 top_be24,2026-12-22,56d30e4,top_r40b: run 23 rebuilt from synthesis with the input port buffers restored in the ECO (top sign-off 7: setup +3.3 at SS; hold met; SIGNOFF OPEN on the lvs wells tool row),3.3,0.0,6.3,1267,0,323960,35254
+top_be25,2026-12-22,723c6be,top_pd1: partition clock delay set at the tree stage only (not kept; flow's final figures),-2.3,-7.5,9.3,n/a,0,n/a,n/a
+top_be26,2026-12-22,0182b8e,top_pd2: partition clock delay completed in the ECO (top sign-off 8 FAIL on levels before the partition's own run; top sign-off 9: setup +5.6 at SS; hold met; flat timing met; SIGNOFF OPEN on the lvs wells tool row),5.6,0.0,3.3,1283,0,323960,34593
+pso8,2026-12-22,0182b8e,final routed partition rebuilt on a new machine (sign-off 8 PASS; VDD 0.24% VSS 0.29%),41.0,0.0,6.8,40,0,4647,28897
+top_be27,2026-12-22,ae4913c,top_sp2: spine of 11.88 um with the threshold voltage stage (not kept; flat hold -1.41 at FF in shift mode; OpenRCX figures of the stage),3.0,0.0,4.8,1067,0,n/a,n/a
