@@ -79,7 +79,13 @@ set resets [get_ports {rst_core_n rst_reg_n}]
 # the mean at both. Where the flow sets reference_offsets, the late budgets
 # move by that register's offset from the mean at SS and the early ones by
 # its offset at FF, so that the flow times the ports as sign-off does.
-proc reference_offset {words corner} {
+#
+# Sign-off's mean takes the top's registers alone, and flat timing's the
+# whole engine's, the partitions' registers too. Where the flow also
+# defines engine_mean_arrival, each budget counts from the stricter of the
+# two means: the input's late budget and the output's early one from the
+# later, the other two from the earlier. SIDE names the mean.
+proc reference_offset {words corner side} {
     if {![info exists ::reference_offsets] || !$::reference_offsets} { return 0.0 }
     set scenes [lmap scene [sta::scenes] {$scene name}]
     set at [lsearch -exact $words -reference_pin]
@@ -92,25 +98,34 @@ proc reference_offset {words corner} {
     if {$start < 0 || [scan [string range $text [expr {$start + [string length $head]}] end] %f:%f early late] != 2} {
         error "no arrival of $clock at its reference register at $corner"
     }
-    return [expr {[mean_clock_arrival $clock $corner] - ($early + $late) / 2.0}]
+    set mean [mean_clock_arrival $clock $corner]
+    if {[info commands ::engine_mean_arrival] ne ""} {
+        set engine [::engine_mean_arrival $clock $corner]
+        set mean [expr {$side eq "later" ? max($mean, $engine) : min($mean, $engine)}]
+    }
+    return [expr {$mean - ($early + $late) / 2.0}]
+}
+
+# Offsets of the input budgets (late at SS, early at FF) and the output
+# budgets (late at SS, early at FF) from a clock's reference register
+proc budget_offsets {words} {
+    list [reference_offset $words SS later] [reference_offset $words FF earlier] \
+        [reference_offset $words SS earlier] [reference_offset $words FF later]
 }
 
 if {$mode eq "shift"} {
     set scan [at_mean_arrival clk_scan]
-    set scan_late  [reference_offset $scan SS]
-    set scan_early [reference_offset $scan FF]
+    lassign [budget_offsets $scan] scan_in_late scan_in_early scan_out_late scan_out_early
     set inputs [all_inputs -no_clocks]
-    set_input_delay  {*}$scan -max [expr {4000 + $scan_late}]  $inputs
-    set_input_delay  {*}$scan -min [expr {0 + $scan_early}]    $inputs
-    set_output_delay {*}$scan -max [expr {4000 - $scan_late}]  [all_outputs]
-    set_output_delay {*}$scan -min [expr {0 - $scan_early}]    [all_outputs]
+    set_input_delay  {*}$scan -max [expr {4000 + $scan_in_late}]  $inputs
+    set_input_delay  {*}$scan -min [expr {0 + $scan_in_early}]    $inputs
+    set_output_delay {*}$scan -max [expr {4000 - $scan_out_late}] [all_outputs]
+    set_output_delay {*}$scan -min [expr {0 - $scan_out_early}]   [all_outputs]
 } else {
     set core      [at_mean_arrival clk_core]
     set registers [at_mean_arrival clk_reg]
-    set core_late       [reference_offset $core SS]
-    set core_early      [reference_offset $core FF]
-    set registers_late  [reference_offset $registers SS]
-    set registers_early [reference_offset $registers FF]
+    lassign [budget_offsets $core] core_in_late core_in_early core_out_late core_out_early
+    lassign [budget_offsets $registers] registers_in_late registers_in_early registers_out_late registers_out_early
 
     set vector_in   [get_ports {x_tvalid x_tdata[*] x_tlast h_tready}]
     set vector_out  [get_ports {x_tready h_tvalid h_tdata[*] h_tlast}]
@@ -119,28 +134,28 @@ if {$mode eq "shift"} {
     set csr_in      [get_ports {csr_awvalid csr_awaddr[*] csr_wvalid csr_wdata[*] csr_wstrb[*] csr_bready csr_arvalid csr_araddr[*] csr_rready}]
     set csr_out     [get_ports {csr_awready csr_wready csr_bvalid csr_bresp[*] csr_arready csr_rvalid csr_rdata[*] csr_rresp[*] csr_irq}]
 
-    set_input_delay  {*}$core -max [expr {610 + $core_late}]  $vector_in
-    set_input_delay  {*}$core -min [expr {0 + $core_early}]   $vector_in
-    set_output_delay {*}$core -max [expr {610 - $core_late}]  $vector_out
-    set_output_delay {*}$core -min [expr {0 - $core_early}]   $vector_out
+    set_input_delay  {*}$core -max [expr {610 + $core_in_late}]  $vector_in
+    set_input_delay  {*}$core -min [expr {0 + $core_in_early}]   $vector_in
+    set_output_delay {*}$core -max [expr {610 - $core_out_late}]  $vector_out
+    set_output_delay {*}$core -min [expr {0 - $core_out_early}]   $vector_out
 
-    set_input_delay  {*}$core -max [expr {420 + $core_late}]  $weight_in
-    set_input_delay  {*}$core -min [expr {0 + $core_early}]   $weight_in
-    set_output_delay {*}$core -max [expr {420 - $core_late}]  $weight_out
-    set_output_delay {*}$core -min [expr {0 - $core_early}]   $weight_out
+    set_input_delay  {*}$core -max [expr {420 + $core_in_late}]  $weight_in
+    set_input_delay  {*}$core -min [expr {0 + $core_in_early}]   $weight_in
+    set_output_delay {*}$core -max [expr {420 - $core_out_late}]  $weight_out
+    set_output_delay {*}$core -min [expr {0 - $core_out_early}]   $weight_out
 
-    set_input_delay  {*}$registers -max [expr {940 + $registers_late}]  $csr_in
-    set_input_delay  {*}$registers -min [expr {0 + $registers_early}]   $csr_in
-    set_output_delay {*}$registers -max [expr {940 - $registers_late}]  $csr_out
-    set_output_delay {*}$registers -min [expr {0 - $registers_early}]   $csr_out
+    set_input_delay  {*}$registers -max [expr {940 + $registers_in_late}]  $csr_in
+    set_input_delay  {*}$registers -min [expr {0 + $registers_in_early}]   $csr_in
+    set_output_delay {*}$registers -max [expr {940 - $registers_out_late}]  $csr_out
+    set_output_delay {*}$registers -min [expr {0 - $registers_out_early}]   $csr_out
 
     # The chain ends carry no data in operation: the tester drives scan_in
     # and reads scan_out in shift mode alone, so they get only a token
     # outside delay here and keep their hold checks.
-    set_output_delay {*}$core -max [expr {20 - $core_late}] [get_ports {scan_out[*]}]
-    set_output_delay {*}$core -min [expr {0 - $core_early}]  [get_ports {scan_out[*]}]
-    set_input_delay  {*}$core -max [expr {20 + $core_late}] [get_ports {scan_in[*]}]
-    set_input_delay  {*}$core -min [expr {0 + $core_early}]  [get_ports {scan_in[*]}]
+    set_output_delay {*}$core -max [expr {20 - $core_out_late}] [get_ports {scan_out[*]}]
+    set_output_delay {*}$core -min [expr {0 - $core_out_early}]  [get_ports {scan_out[*]}]
+    set_input_delay  {*}$core -max [expr {20 + $core_in_late}] [get_ports {scan_in[*]}]
+    set_input_delay  {*}$core -min [expr {0 + $core_in_early}]  [get_ports {scan_in[*]}]
 
     # The resets are asserted asynchronously and released through the
     # synchronizers, so they keep only a bound of one core period to reach

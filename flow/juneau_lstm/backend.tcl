@@ -196,14 +196,14 @@ proc report_clock_arrivals {file label} {
         }
     }
     # The partitions' registers, at their pins' arrival plus the partition's
-    # own mean latency
+    # own mean latency at the pin's transition
     global block block_views
     foreach corner [lmap scene [sta::scenes] {$scene name}] {
         if {![file exists $block_views/${block}_$corner.clock]} continue
         set arrivals {}
         foreach pin [dict get $groups partitions] {
             set arrival [clock_pin_arrival $pin clk_core $corner]
-            if {$arrival ne ""} { lappend arrivals [expr {$arrival + [partition_clock_latency $corner]}] }
+            if {$arrival ne ""} { lappend arrivals [partition_register_arrival $pin $corner] }
         }
         if {[llength $arrivals] == 0} continue
         puts $out [format "%-9s %-6s %-11s %6d %9.1f %9.1f %9.1f   (pin plus the partition's mean latency)" clk_core $corner \
@@ -294,21 +294,80 @@ proc balance_register_clock {parasitics} {
 # many cells as the gap holds steps, rounded. The tree stage sets them on
 # placement estimates, and the ECO adds what the extracted wires still ask
 # for; none is taken out. The partition's own mean latency comes from its
-# views folder (lstm_partition_CORNER.clock).
-proc partition_clock_latency {corner} {
+# views folder (lstm_partition_CORNER.clock), taken at the transition that
+# the top gives its clock pin: an ideal edge left the partitions' registers
+# 6 ps later in the flat run than the top had them at SS (run
+# top_backend_26).
+proc partition_clock_latency {corner {transition ""}} {
     global block block_views
     set name $block_views/${block}_$corner.clock
     set file [open $name]
     set text [read $file]
     close $file
     if {![regexp {mean_clock_latency_ps\s+([-0-9.]+)} $text -> latency]} { error "$name: no mean_clock_latency_ps" }
-    return $latency
+    if {$transition eq ""} { return $latency }
+    # Linear between the transitions of the table, held at its ends
+    set points {}
+    foreach {line t l} [regexp -all -inline -line {^clock_port_transition_ps\s+([0-9.]+)\s+mean_clock_latency_ps\s+([-0-9.]+)} $text] {
+        lappend points [list $t $l]
+    }
+    set points [lsort -real -index 0 $points]
+    if {[llength $points] < 2} { error "$name: no latency table over the clock port's transition" }
+    if {$transition <= [lindex $points 0 0]} { return [lindex $points 0 1] }
+    foreach low [lrange $points 0 end-1] high [lrange $points 1 end] {
+        lassign $low t0 l0
+        lassign $high t1 l1
+        if {$transition <= $t1} { return [expr {$l0 + ($l1 - $l0) * ($transition - $t0) / ($t1 - $t0)}] }
+    }
+    return [lindex $points end 1]
 }
 
-proc partition_register_arrival {pin corner} {
-    set arrival [clock_pin_arrival $pin clk_core $corner]
-    if {$arrival eq ""} { error "no clk_core arrival at [get_full_name $pin] at $corner" }
-    return [expr {$arrival + [partition_clock_latency $corner]}]
+# Rising transition (ps) at a pin at a corner, the mean of early and late
+proc pin_rise_transition {pin corner} {
+    with_output_to_variable text [list report_slews -scene $corner $pin]
+    if {![regexp {\^\s+([0-9.]+):([0-9.]+)} $text -> early late]} { error "unparsed transition at [get_full_name $pin]: $text" }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc partition_register_count {corner} {
+    global block block_views
+    set name $block_views/${block}_$corner.clock
+    set file [open $name]
+    set text [read $file]
+    close $file
+    if {![regexp {registers\s+([0-9]+)} $text -> count]} { error "$name: no register count" }
+    return $count
+}
+
+# Mean arrival (ps) of a clock's rising edge over the engine's registers, as
+# flat timing counts the port budgets: the top's, at sign-off's mean, and
+# each partition's, at its clock pin's arrival plus its mean latency,
+# weighted by their register counts. The constraints count each port budget
+# from the stricter of this mean and sign-off's.
+proc engine_mean_arrival {clock corner} {
+    global block
+    set top 0
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set master [get_property [get_property $pin instance] ref_name]
+        if {$master eq $block || [string match ICG* $master]} continue
+        incr top
+    }
+    set sum   [expr {$top * [mean_clock_arrival $clock $corner]}]
+    set count $top
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $block"] -filter "name == clk"] {
+        if {[clock_pin_arrival $pin $clock $corner] eq ""} continue
+        set registers [partition_register_count $corner]
+        set sum   [expr {$sum + $registers * [partition_register_arrival $pin $corner $clock]}]
+        incr count $registers
+    }
+    if {$count == 0} { error "no register of $clock at $corner" }
+    return [expr {$sum / $count}]
+}
+
+proc partition_register_arrival {pin corner {clock clk_core}} {
+    set arrival [clock_pin_arrival $pin $clock $corner]
+    if {$arrival eq ""} { error "no $clock arrival at [get_full_name $pin] at $corner" }
+    return [expr {$arrival + [partition_clock_latency $corner [pin_rise_transition $pin $corner]]}]
 }
 
 proc balance_partition_clock {parasitics} {
