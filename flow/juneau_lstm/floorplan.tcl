@@ -19,6 +19,7 @@ proc snap {value step mode} {
     switch $mode {
         up      { set steps [expr {ceil($steps - 1e-9)}] }
         nearest { set steps [expr {round($steps)}] }
+        down    { set steps [expr {floor($steps + 1e-9)}] }
     }
     return [expr {$steps * $step}]
 }
@@ -52,7 +53,7 @@ if {abs($straps - round($straps)) > 1e-6} { error "column pitch $column_pitch is
 set gap [expr {$column_pitch - $width}]
 if {$gap < 2.0 || $gap > 12.0} { error [format "column gap %.3f um outside 2 to 12 um" $gap] }
 set y_first      $row_height
-set y_top        [expr {$y_first + [snap [expr {$height + $spine_height}] $row_height up]}]
+set y_top        [expr {$y_first + [snap [expr {$height + $spine_height}] $row_height down]}]
 set die_width    [snap [expr {$x_first + ($columns - 1) * $column_pitch + $width}] $site_width up]
 set core_top     [expr {$y_first + [snap [expr {$y_top - $y_first + $height}] $row_height up]}]
 set die_height   [expr {$core_top + $row_height}]

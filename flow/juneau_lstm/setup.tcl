@@ -64,10 +64,12 @@ set tie_low    {TIELOx1_ASAP7_75t_L L}
 # ----------------------------------------------------------------------------
 # Partition origins snap to the site width and the M5 pin track together
 # (0.432 um) and to the row height. The strip width snaps to the nearest step
-# and the spine upwards (12.15 um, 0.15 um over the 12 um channel limit).
-# Snapped down to 11.88 um in run top_backend_27 it routed and met the top's
-# own timing, but flat timing then missed hold at FF by 1.4 ps on the port
-# paths, counted from the engine's mean. The column pitch is 570 such steps and 81 pitches of
+# and the spine down to whole rows (11.88 um), inside the 12 um channel
+# limit; snapped up it stood at 12.15 um. Snapped down on the layouts of run
+# top_backend_7 it overflowed, which the 40 um strip has since cured (run
+# top_backend_27), and flat timing met it once the flow timed the ports
+# against the engine's mean too (run top_backend_28). The column pitch is
+# 570 such steps and 81 pitches of
 # the M7 straps, so that every partition meets the same M7 crossings and its
 # drop run holds for all eight; it leaves a gap of 4.0 um between columns.
 # The west strip is 40 um: at 30 um, the h ports together put 1,020 nets
