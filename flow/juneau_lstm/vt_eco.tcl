@@ -5,7 +5,8 @@
 # port paths by a few picoseconds, after the ECO's own repair has run. This
 # stage reads the ECO's database with its OpenRCX parasitics and takes each
 # setup miss at SS to a faster threshold voltage, one cell of its path at a
-# time (RVT to LVT, LVT to SLVT), until it has a small margin. The flavours of a cell share one layout,
+# time (RVT to LVT, LVT to SLVT; hold buffers stop at LVT), until it has a
+# small margin. The flavours of a cell share one layout,
 # so no wire moves and the parasitics stay valid. A swap stays only where
 # it raises the path's slack and leaves the worst hold slack at SS and FF,
 # in operation and in shift mode, at the ECO's hold margin or above (or no
@@ -70,6 +71,8 @@ proc faster_master {inst} {
     set name [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavour]} { return "" }
     if {![dict exists $faster $flavour]} { return "" }
+    # Hold buffers are never SLVT (specification, Vt mix).
+    if {[string match HB* $name] && [dict get $faster $flavour] eq "SL"} { return "" }
     set master [$db findMaster $stem[dict get $faster $flavour]]
     if {$master eq "NULL"} { return "" }
     return $master
