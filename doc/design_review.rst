@@ -10,8 +10,8 @@ The plan was reviewed against the requirements before any design work. Each
 fault was shown by working a concrete case through the plan: area and pin
 counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. A second reading of
-the plan found four more faults, C1 to C4, and the layout runs three, D1
-to D3. The plan was fixed for every fault, and the specification and the
+the plan found four more faults, C1 to C4, and the layout runs four, D1
+to D4. The plan was fixed for every fault, and the specification and the
 interface document hold the fixed design.
 
 The following table lists the faults. Severity is high where the fault gives
@@ -136,6 +136,16 @@ D3  The port budgets count from the    medium   Buffers in front of each   flat 
     flat run of the engine missed
     hold on ``h_tready`` by 20.1 ps
     where the top's sign-off met it.
+D4  The layout flow timed the ports    medium   The flow times each port   flat timing and   closed
+    from the top's registers' mean              budget from the stricter   top sign-off 10
+    alone, and took the partitions'             of the top's mean and the
+    latency for an ideal clock edge,            engine's, with the
+    6 ps early at SS. On the spine of           partitions' latency taken
+    11.88 um the partitions came 7 to           at the transition of their
+    17 ps before the top's registers            clock pins (section 8.1).
+    at FF, and flat timing missed hold
+    by 1.41 ps on port paths that the
+    flow had met.
 === ================================== ======== ========================== ================= =======
 
 A fault is closed when its covering run has passed. Every named testbench
@@ -182,3 +192,11 @@ recorded in the repository's run table.
   partition clock pin (run top_backend_26), flat timing meets setup and
   hold at SS and FF in both modes, the worst hold +1.49 ps at FF in shift
   mode, where it read -12.35 ps before.
+* D4: on the layout of run top_backend_26, pin arrival plus the
+  partitions' latency for an ideal edge put their registers at 640.8 ps
+  at SS where flat timing found 647.3 ps; taken at the pins' transition,
+  the flow's estimate of the engine's mean came within 0.6 ps of flat
+  timing. With the ports timed against both means, the spine of 11.88 um
+  (run top_backend_28) meets flat timing at SS and FF in both modes, the
+  worst hold +2.67 ps at FF in shift mode (``x_tdata[55]``), where run
+  top_backend_27 missed it by 1.41 ps.

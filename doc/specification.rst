@@ -533,13 +533,21 @@ arrival of the partition's registers, the arrival at its clock pin plus
 the partition's own mean latency, meets the mean arrival of the top's
 registers at SS. The partition's views stage writes that mean latency for
 each corner (145.2 ps at SS, 108.8 at TT and 89.0 at FF on the layout of
-partition sign-off 7). The tree builder alone balances a partition pin for
+partition sign-off 7, for an ideal edge at the clock port) and for clock
+port transitions of 0 to 50 ps; the top takes it at the transition that its
+tree gives each pin (about 26 ps at SS, for 152 ps). The tree builder alone balances a partition pin for
 the partition's latest sink, which left its registers 37 ps before the
 top's at SS and 23 ps at FF, so that the top's sign-off, which sees only
 the top's registers, and the flat timing of the engine read every port
 path 20 to 32 ps apart. Buffers in front of each partition clock pin
-close that gap (two at each pin in run top_backend_26), set on placement
-estimates after the tree and completed on extracted wires in the ECO.
+close that gap (one or two at each pin in run top_backend_28), set on
+placement estimates after the tree and completed on extracted wires in the
+ECO. The cells come in steps of about 28 ps at SS, so the partitions' means
+still stand up to 16 ps off the top's, more at FF than at SS. The layout
+flow therefore times each port budget from the stricter of the two means,
+the top's registers' (which the top's sign-off takes) and the engine's
+(which flat timing takes): an input's late budget and an output's early
+one from the later mean, the other two from the earlier.
 
 8.2 Modes
 ---------
@@ -677,7 +685,7 @@ cross the macros' M4 supply pins.
 9.2 Top
 -------
 
-The top die is 1021.14 x 317.25 um. A west strip of 40.176 um holds the
+The top die is 1021.14 x 316.98 um. A west strip of 40.176 um holds the
 top logic and every top port; the h stream's ports stand together in 46 to
 94 um of the west edge, and a strip of 30 um left too few tracks above the
 spine for the nets that this span brings (run top_backend_17). The
@@ -688,15 +696,16 @@ partitions stand in two rows of four, and partition ``p`` is in column
 Partition   Row    Orient   Lower left (um)
 =========== ====== ======== =========================
 0, 1, 2, 3  bottom R0       (40.176 + 246.24 c, 0.27)
-4, 5, 6, 7  top    MX       (40.176 + 246.24 c, 164.7)
+4, 5, 6, 7  top    MX       (40.176 + 246.24 c, 164.43)
 =========== ====== ======== =========================
 
 Here ``c = p mod 4``. The bottom row faces north and the mirrored top row
-faces south, so both face the 12.15 um spine between them: the spine snaps
-up to whole rows and stands 0.15 um over the 12 um channel limit, an open
-item. Snapped down to 11.88 um (run top_backend_27), the top met its own
-timing, but flat timing of the engine missed hold at FF by 1.4 ps on port
-paths. The column pitch
+faces south, so both face the 11.88 um spine between them: the spine snaps
+down to whole rows, inside the 12 um channel limit. Snapped up it stood at
+12.15 um; snapped down before the layout flow timed the ports against the
+engine's mean (run top_backend_27), flat timing of the engine missed hold
+at FF by 1.4 ps on port paths, and met it after (run top_backend_28). The
+column pitch
 of 246.24 um is a multiple of the 0.432 um step of the site and the M5 pin
 track, and holds exactly 81 pitches of the M7 straps (3.04 um), so every
 partition meets the same M7 crossings. The gaps between partitions in a row

@@ -51,3 +51,7 @@ top_be25,2026-12-22,723c6be,top_pd1: partition clock delay set at the tree stage
 top_be26,2026-12-22,0182b8e,top_pd2: partition clock delay completed in the ECO (top sign-off 8 FAIL on levels before the partition's own run; top sign-off 9: setup +5.6 at SS; hold met; flat timing met; SIGNOFF OPEN on the lvs wells tool row),5.6,0.0,3.3,1283,0,323960,34593
 pso8,2026-12-22,0182b8e,final routed partition rebuilt on a new machine (sign-off 8 PASS; VDD 0.24% VSS 0.29%),41.0,0.0,6.8,40,0,4647,28897
 top_be27,2026-12-22,ae4913c,top_sp2: spine of 11.88 um with the threshold voltage stage (not kept; flat hold -1.41 at FF in shift mode; OpenRCX figures of the stage),3.0,0.0,4.8,1067,0,n/a,n/a
+top_be28,2026-12-22,0895f9f,top_sp3: ports timed against both means with the spine of 11.88 um (top sign-off 10: setup +2.7 at SS; hold met; SIGNOFF OPEN on the lvs wells tool row; flat timing met; check-vt failed on 2 SLVT hold buffers),2.7,0.0,7.5,1025,0,323681,35602
+top_be29,2026-12-22,2168db6,top_sp4: ports timed against both means with the spine of 12.15 um (not kept; OpenRCX figures of the threshold voltage stage; flat timing met),4.8,0.0,5.6,1556,0,n/a,n/a
+pso9,2026-12-22,0895f9f,partition after the views' latency table (sign-off 9 PASS; VDD 0.24% VSS 0.29%),41.0,0.0,6.8,40,0,4647,28897
+top_be30,2026-12-22,a37cd57,top_vt1: run 28 with hold buffers kept off SLVT in the threshold voltage stage (top sign-off 11: setup +2.0 at SS; hold met; SIGNOFF OPEN on the lvs wells tool row; flat timing met; check-vt and check-top-floorplan pass),2.0,0.0,7.5,1025,0,323681,35602

@@ -115,7 +115,7 @@ to_ns    = "peak_end_ns"
 
 # Feed points: the M9 strap crossings under each 16 um bump of the 50 um
 # checkerboard, as the grid step writes them (power_sources.toml in the
-# top's build folder) for the die of 1010.772 x 317.250 um.
+# top's build folder) for the die of 1021.14 x 316.98 um.
 sources.VDD = [
     ["M9", 17.187, 17.188],
     ["M9", 17.187, 23.438],
