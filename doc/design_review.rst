@@ -137,7 +137,7 @@ D3  The port budgets count from the    medium   Buffers in front of each   flat 
     hold on ``h_tready`` by 20.1 ps
     where the top's sign-off met it.
 D4  The layout flow timed the ports    medium   The flow times each port   flat timing and   closed
-    from the top's registers' mean              budget from the stricter   top sign-off 10
+    from the top's registers' mean              budget from the stricter   top sign-off 11
     alone, and took the partitions'             of the top's mean and the
     latency for an ideal clock edge,            engine's, with the
     6 ps early at SS. On the spine of           partitions' latency taken
