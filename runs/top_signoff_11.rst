@@ -78,3 +78,13 @@ Not checked
 
 The drc deck ran on 660 of the die's 3,296 windows, as the command draws
 them.
+
+The lvs group run again alone
+=============================
+
+``signoff run signoff/juneau_lstm.toml --only lvs`` with signoff 1.6d on
+2026-12-22, on the same layout (``final.def`` of run top_backend_30, md5
+101dcdd86b0a6183ce79dbda4a214ec1), into a folder of its own: 6 of 7 items
+pass in 377 s, and wells fails as before, 1,392 n-wells without a tap, all
+inside the partitions (the first at 900.018, 203.04 um). The item stays in
+``signoff/pending`` as a 'tool:' row.
