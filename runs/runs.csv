@@ -55,3 +55,4 @@ top_be28,2026-12-22,0895f9f,top_sp3: ports timed against both means with the spi
 top_be29,2026-12-22,2168db6,top_sp4: ports timed against both means with the spine of 12.15 um (not kept; OpenRCX figures of the threshold voltage stage; flat timing met),4.8,0.0,5.6,1556,0,n/a,n/a
 pso9,2026-12-22,0895f9f,partition after the views' latency table (sign-off 9 PASS; VDD 0.24% VSS 0.29%),41.0,0.0,6.8,40,0,4647,28897
 top_be30,2026-12-22,a37cd57,top_vt1: run 28 with hold buffers kept off SLVT in the threshold voltage stage (top sign-off 11: setup +2.0 at SS; hold met; SIGNOFF OPEN on the lvs wells tool row; flat timing met; check-vt and check-top-floorplan pass),2.0,0.0,7.5,1025,0,323681,35602
+rebuild1,2026-12-23,848f335,make -k signoff THREADS=8 from an empty build folder on a fresh clone (every DEF and netlist and view of both levels identical to pso9 and top_be30; partition sign-off PASS; top SIGNOFF OPEN on the lvs wells tool row; own checks pass),2.0,0.0,7.5,1025,0,323681,35602
