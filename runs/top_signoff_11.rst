@@ -86,5 +86,7 @@ The lvs group run again alone
 2026-12-22, on the same layout (``final.def`` of run top_backend_30, md5
 101dcdd86b0a6183ce79dbda4a214ec1), into a folder of its own: 6 of 7 items
 pass in 377 s, and wells fails as before, 1,392 n-wells without a tap, all
-inside the partitions (the first at 900.018, 203.04 um). The item stays in
+inside the partitions (the first at 900.018, 203.04 um). Run so again on
+2026-12-23 with the same version on the same layout: 6 of 7 items pass in
+384 s, and wells fails with the same 1,392 n-wells. The item stays in
 ``signoff/pending`` as a 'tool:' row.
