@@ -88,6 +88,6 @@ The lvs group run again alone
 pass in 377 s, and wells fails as before, 1,392 n-wells without a tap, all
 inside the partitions (the first at 900.018, 203.04 um). Run so again on
 2026-12-23 with the same version on the same layout: 6 of 7 items pass in
-384 s, and wells fails with the same 1,392 n-wells; five times more later that
-day, in 380 s, 483 s, 415 s, 434 s and 484 s, with the same result. The item stays in
+384 s, and wells fails with the same 1,392 n-wells; six times more later that
+day, in 380 s, 483 s, 415 s, 434 s, 484 s and 428 s, with the same result. The item stays in
 ``signoff/pending`` as a 'tool:' row.
