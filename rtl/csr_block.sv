@@ -87,15 +87,21 @@ module csr_block (
         WRITE_RESPOND
     } write_state_t;
 
-    // The readies close at once when the reset pin falls, ahead of the
-    // synchronized internal reset
+    // The readies, responses and interrupt close at once when the reset pin
+    // falls, ahead of the synchronized internal reset
     logic address_ready;
     logic data_ready;
     logic read_ready;
+    logic write_response;
+    logic read_response;
+    logic irq_level;
 
     assign csr_awready = address_ready && port_open;
     assign csr_wready  = data_ready && port_open;
     assign csr_arready = read_ready && port_open;
+    assign csr_bvalid  = write_response && port_open;
+    assign csr_rvalid  = read_response && port_open;
+    assign csr_irq     = irq_level && port_open;
 
     write_state_t write_state;
     logic         address_held;
@@ -128,13 +134,13 @@ module csr_block (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            write_state   <= WRITE_COLLECT;
-            address_held  <= 1'b0;
-            data_held     <= 1'b0;
-            address_ready <= 1'b0;
-            data_ready    <= 1'b0;
-            csr_bvalid    <= 1'b0;
-            csr_bresp     <= RESP_OKAY;
+            write_state    <= WRITE_COLLECT;
+            address_held   <= 1'b0;
+            data_held      <= 1'b0;
+            address_ready  <= 1'b0;
+            data_ready     <= 1'b0;
+            write_response <= 1'b0;
+            csr_bresp      <= RESP_OKAY;
         end else begin
             case (write_state)
                 WRITE_COLLECT: begin
@@ -150,27 +156,27 @@ module csr_block (
                         if (bist_ask) begin
                             write_state <= WRITE_BIST;
                         end else begin
-                            write_state <= WRITE_RESPOND;
-                            csr_bvalid  <= 1'b1;
-                            csr_bresp   <= write_unmapped ? RESP_SLVERR : RESP_OKAY;
+                            write_state    <= WRITE_RESPOND;
+                            write_response <= 1'b1;
+                            csr_bresp      <= write_unmapped ? RESP_SLVERR : RESP_OKAY;
                         end
                     end
                 end
                 WRITE_BIST: begin
                     if (core_in_reset || bist_refuse || bist_grant) begin
-                        write_state <= WRITE_RESPOND;
-                        csr_bvalid  <= 1'b1;
-                        csr_bresp   <= !core_in_reset && bist_grant ? RESP_OKAY : RESP_SLVERR;
+                        write_state    <= WRITE_RESPOND;
+                        write_response <= 1'b1;
+                        csr_bresp      <= !core_in_reset && bist_grant ? RESP_OKAY : RESP_SLVERR;
                     end
                 end
                 default: begin
-                    if (csr_bready) begin
-                        write_state   <= WRITE_COLLECT;
-                        address_held  <= 1'b0;
-                        data_held     <= 1'b0;
-                        address_ready <= 1'b1;
-                        data_ready    <= 1'b1;
-                        csr_bvalid    <= 1'b0;
+                    if (csr_bvalid && csr_bready) begin
+                        write_state    <= WRITE_COLLECT;
+                        address_held   <= 1'b0;
+                        data_held      <= 1'b0;
+                        address_ready  <= 1'b1;
+                        data_ready     <= 1'b1;
+                        write_response <= 1'b0;
                     end
                 end
             endcase
@@ -228,11 +234,11 @@ module csr_block (
         if (!rst_n) begin
             error_flags <= 3'd0;
             irq_status  <= 3'd0;
-            csr_irq     <= 1'b0;
+            irq_level   <= 1'b0;
         end else begin
             error_flags <= (error_flags & ~clear_error) | error_set;
             irq_status  <= (irq_status & ~clear_irq) | irq_set;
-            csr_irq     <= (irq_status & irq_enable) != 3'd0;
+            irq_level   <= (irq_status & irq_enable) != 3'd0;
         end
     end
 
@@ -308,16 +314,16 @@ module csr_block (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            read_ready  <= 1'b0;
-            csr_rvalid  <= 1'b0;
-            csr_rresp   <= RESP_OKAY;
+            read_ready    <= 1'b0;
+            read_response <= 1'b0;
+            csr_rresp     <= RESP_OKAY;
         end else if (csr_arvalid && csr_arready) begin
-            read_ready  <= 1'b0;
-            csr_rvalid  <= 1'b1;
-            csr_rresp   <= read_unmapped ? RESP_SLVERR : RESP_OKAY;
-        end else if (csr_rvalid) begin
-            read_ready  <= csr_rready;
-            csr_rvalid  <= !csr_rready;
+            read_ready    <= 1'b0;
+            read_response <= 1'b1;
+            csr_rresp     <= read_unmapped ? RESP_SLVERR : RESP_OKAY;
+        end else if (read_response) begin
+            read_ready    <= csr_rvalid && csr_rready;
+            read_response <= !(csr_rvalid && csr_rready);
         end else begin
             read_ready  <= 1'b1;
         end

@@ -293,6 +293,7 @@ module juneau_lstm (
     layer_sequencer u_layer_sequencer (
         .clk              (core_clk),
         .rst_n            (top_rst_n),
+        .port_open        (core_port_open),
         .timestep_start   (timestep_start),
         .start_cell_beats (start_cell_beats),
         .start_acc_shift  (start_acc_shift),

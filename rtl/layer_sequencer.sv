@@ -5,6 +5,7 @@
 module layer_sequencer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_open,
 
     input  logic        timestep_start,
     input  logic [5:0]  start_cell_beats,
@@ -224,6 +225,7 @@ module layer_sequencer (
     stream_out u_stream_out (
         .clk           (clk),
         .rst_n         (rst_n),
+        .port_open     (port_open),
         .fill_valid    (fill_valid),
         .fill_data     (hidden_data),
         .fill_last     (fill_last),

@@ -42,13 +42,13 @@ module juneau_lstm_tb;
   localparam int REG_PORT_OPEN_FIRST  = 5;
   localparam int REG_PORT_OPEN_LAST   = 7;
 
-  // Cycles from a reset's assertion at the pin until outputs are judged. The
-  // assertion passes two flops and the reset pipeline, whose depth is not
-  // given, so these are margins. Ports stay closed after the release from
-  // its very first cycle.
-  localparam int CORE_RESET_ACTS = 12;
-  localparam int REG_RESET_ACTS  = 4;
-  localparam int REG_RESET_HOLD  = 5;
+  // Register reset length in clk_reg periods
+  localparam int REG_RESET_HOLD = 5;
+
+  // Reset pulses in periods of the domain's clock, each asserted with an h
+  // beat or a register response held
+  localparam int CORE_PULSES [8] = '{1, 2, 3, 4, 5, 6, 8, 24};
+  localparam int REG_PULSES  [4] = '{1, 2, 3, 8};
 
   localparam int H_READY_HIGH   = 0;
   localparam int H_READY_LOW    = 1;
@@ -319,6 +319,7 @@ module juneau_lstm_tb;
   int          w_delay;
   int          ar_delay;
   int          csr_stall_percent;
+  bit          csr_response_hold;
   logic [1:0]  b_sampled;
   logic [31:0] r_sampled_data;
   logic [1:0]  r_sampled_resp;
@@ -596,16 +597,21 @@ module juneau_lstm_tb;
   // Core-side monitor
   // ==========================================================================
 
+  function automatic string core_reset_edge();
+    if (rst_core_n !== 1'b1) return $sformatf("clk_core edge %0d after rst_core_n fell", core_since_fall + 1);
+    return $sformatf("clk_core edge %0d after rst_core_n rose", core_since_rise + 1);
+  endfunction
+
+  // The port rules hold from the first edge after rst_core_n falls: the
+  // readies and h_tvalid close at the pin, ahead of the synchronized reset.
   task automatic sample_core();
     h_item_t expected;
-    bit      judged;
     bit      closed;
 
     x_fire  = (x_tvalid === 1'b1) && (x_tready === 1'b1);
     wt_fire = (wt_tvalid === 1'b1) && (wt_tready === 1'b1);
     h_fire  = (h_tvalid === 1'b1) && (h_tready === 1'b1);
 
-    judged = (core_since_fall >= CORE_RESET_ACTS);
     closed = (rst_core_n !== 1'b1) || (core_since_rise + 1 < CORE_PORT_OPEN_FIRST);
 
     // ports open within their window after the release
@@ -622,34 +628,36 @@ module juneau_lstm_tb;
                        core_since_rise + 1));
       end
     end
-    if (!judged) begin
-      h_fire    = 1'b0;
-      h_waiting = 1'b0;
-      return;
-    end
 
     if ($isunknown({x_tready, wt_tready, h_tvalid}))
-      fail($sformatf("unknown stream control: x_tready %b wt_tready %b h_tvalid %b", x_tready, wt_tready, h_tvalid));
+      fail($sformatf("unknown stream control at %s: x_tready %b wt_tready %b h_tvalid %b",
+                     core_reset_edge(), x_tready, wt_tready, h_tvalid));
     if (h_tvalid === 1'b1 && $isunknown({h_tlast, h_tdata}))
       fail($sformatf("unknown h beat %b %h", h_tlast, h_tdata));
 
     // ports closed in and after a core reset
+    // Every transfer in that time fails, and an h beat taken then is left
+    // out of the scoreboard, whose expectations went at the fall.
     if (closed) begin
       if (rst_core_n !== 1'b1 && (x_tready !== 1'b0 || wt_tready !== 1'b0))
-        fail($sformatf("ready high %0d cycles into a core reset (x_tready %b wt_tready %b)",
-                       core_since_fall, x_tready, wt_tready));
+        fail($sformatf("ready high at %s (x_tready %b wt_tready %b)", core_reset_edge(), x_tready, wt_tready));
       if (h_tvalid !== 1'b0)
-        fail("h_tvalid high in or right after a core reset");
+        fail($sformatf("h_tvalid high in or right after a core reset, at %s: h_tdata %h h_tlast %b",
+                       core_reset_edge(), h_tdata, h_tlast));
+      if (x_fire || wt_fire || h_fire)
+        fail($sformatf("beat accepted in or right after a core reset, at %s (x %b weight %b h %b)",
+                       core_reset_edge(), x_fire, wt_fire, h_fire));
     end
 
-    // h cleared after a core reset: one report a release
+    // h cleared from the rise of rst_core_n up to the next beat offered: one
+    // report a release
     if (h_clear_watch && rst_core_n === 1'b1) begin
-      if (h_tvalid === 1'b1) begin
+      if (h_tvalid === 1'b1 && !closed) begin
         h_clear_watch = 1'b0;
-      end else if (h_tdata !== 64'h0 || h_tlast !== 1'b0) begin
+      end else if (h_tvalid !== 1'b0 || h_tdata !== 64'h0 || h_tlast !== 1'b0) begin
         h_clear_watch = 1'b0;
-        fail($sformatf("h not cleared %0d cycles after rst_core_n rose: h_tdata %h h_tlast %b",
-                       core_since_rise, h_tdata, h_tlast));
+        fail($sformatf("h not cleared at %s: h_tvalid %b h_tdata %h h_tlast %b",
+                       core_reset_edge(), h_tvalid, h_tdata, h_tlast));
       end
     end
 
@@ -673,11 +681,11 @@ module juneau_lstm_tb;
       else if ({h_tlast, h_tdata} !== h_waiting_beat)
         fail($sformatf("h beat changed while stalled: %h became %h", h_waiting_beat, {h_tlast, h_tdata}));
     end
-    h_waiting      = (h_tvalid === 1'b1) && !h_fire;
+    h_waiting      = !closed && (h_tvalid === 1'b1) && !h_fire;
     h_waiting_beat = {h_tlast, h_tdata};
 
     // scoreboard
-    if (h_fire) begin
+    if (h_fire && !closed) begin
       h_beats_seen++;
       if (h_queue.size() == 0) begin
         fail($sformatf("unexpected h beat %h last %b", h_tdata, h_tlast));
@@ -781,12 +789,23 @@ module juneau_lstm_tb;
       end else ar_delay--;
     end
 
-    csr_bready = (csr_stall_percent != 0) ? chance(60) : 1'b1;
-    csr_rready = (csr_stall_percent != 0) ? chance(60) : 1'b1;
+    if (csr_response_hold) begin
+      csr_bready = 1'b0;
+      csr_rready = 1'b0;
+    end else begin
+      csr_bready = (csr_stall_percent != 0) ? chance(60) : 1'b1;
+      csr_rready = (csr_stall_percent != 0) ? chance(60) : 1'b1;
+    end
   endtask
 
+  function automatic string reg_reset_edge();
+    if (rst_reg_n !== 1'b1) return $sformatf("clk_reg edge %0d after rst_reg_n fell", reg_since_fall + 1);
+    return $sformatf("clk_reg edge %0d after rst_reg_n rose", reg_since_rise + 1);
+  endfunction
+
+  // The port rules hold from the first edge after rst_reg_n falls: the
+  // readies, responses and csr_irq close at the pin.
   task automatic sample_reg();
-    bit judged;
     bit closed;
 
     aw_fire = (csr_awvalid === 1'b1) && (csr_awready === 1'b1);
@@ -795,8 +814,9 @@ module juneau_lstm_tb;
     b_fire  = (csr_bvalid === 1'b1) && (csr_bready === 1'b1);
     r_fire  = (csr_rvalid === 1'b1) && (csr_rready === 1'b1);
 
-    judged = (reg_since_fall >= REG_RESET_ACTS);
     closed = (rst_reg_n !== 1'b1) || (reg_since_rise + 1 < REG_PORT_OPEN_FIRST);
+
+    // port opens within its window after the release
     if (rst_reg_n === 1'b1 && !reg_port_opened) begin
       if (csr_awready === 1'b1 || csr_wready === 1'b1 || csr_arready === 1'b1) begin
         reg_port_opened = 1'b1;
@@ -808,24 +828,29 @@ module juneau_lstm_tb;
         fail($sformatf("register port still closed at clk_reg edge %0d after rst_reg_n rose", reg_since_rise + 1));
       end
     end
-    if (!judged) begin
-      aw_fire = 1'b0;
-      w_fire  = 1'b0;
-      ar_fire = 1'b0;
-      b_fire  = 1'b0;
-      r_fire  = 1'b0;
-      return;
-    end
 
     if ($isunknown({csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid, csr_irq}))
-      fail("unknown register port control");
+      fail($sformatf("unknown register port control at %s", reg_reset_edge()));
+
+    // port closed in and after a register reset
+    // Every transfer in that time fails. A response taken then belongs to
+    // the transfer abandoned at the fall and completes nothing.
     if (closed) begin
       if (rst_reg_n !== 1'b1 && (csr_awready !== 1'b0 || csr_wready !== 1'b0 || csr_arready !== 1'b0))
-        fail($sformatf("register port ready %0d clk_reg cycles into a register reset", reg_since_fall));
+        fail($sformatf("register port ready at %s", reg_reset_edge()));
       if (csr_bvalid !== 1'b0 || csr_rvalid !== 1'b0)
-        fail("register response in or right after a register reset");
+        fail($sformatf("register response in or right after a register reset, at %s (csr_bvalid %b csr_rvalid %b)",
+                       reg_reset_edge(), csr_bvalid, csr_rvalid));
       if (csr_irq !== 1'b0)
-        fail("csr_irq high in or right after a register reset");
+        fail($sformatf("csr_irq high in or right after a register reset, at %s", reg_reset_edge()));
+      if (aw_fire || w_fire || ar_fire || b_fire || r_fire)
+        fail($sformatf("transfer in or right after a register reset, at %s (aw %b w %b ar %b b %b r %b)",
+                       reg_reset_edge(), aw_fire, w_fire, ar_fire, b_fire, r_fire));
+      b_fire    = 1'b0;
+      r_fire    = 1'b0;
+      b_waiting = 1'b0;
+      r_waiting = 1'b0;
+      return;
     end
 
     // responses only to outstanding requests, held until taken
@@ -1101,6 +1126,24 @@ module juneau_lstm_tb;
         h_queue.push_back(h_item);
       end
     end
+  endtask
+
+  // One timestep of a layer of 8 cells and 8 inputs, with LAYER already
+  // written: the case's first x beat and one h beat, left unchecked
+  task automatic push_short_step();
+    x_item_t x_item;
+    h_item_t h_item;
+    serial_counter++;
+    x_item.first  = 1'b1;
+    x_item.serial = serial_counter;
+    x_item.last   = 1'b1;
+    x_item.data   = x_mem[0][63:0];
+    h_item.check  = 1'b0;
+    h_item.last   = 1'b1;
+    h_item.data   = '0;
+    x_queue.push_back(x_item);
+    h_queue.push_back(h_item);
+    cfg_ready_serial = serial_counter;
   endtask
 
   task automatic write_config(input int step);
@@ -1415,6 +1458,24 @@ module juneau_lstm_tb;
     finish_case(case_error);
   endtask
 
+  // A core reset of the given length in clk_core periods, asserted while
+  // the h beat of a short timestep is held, with h_tready low throughout or
+  // high from the fall
+  task automatic core_reset_on_held_beat(input int periods, input bit ready_from_fall);
+    h_mode = H_READY_LOW;
+    push_short_step();
+    while (h_tvalid !== 1'b1) @(drive_done);
+    wait_cycles(2);
+
+    // both at the next drive point
+    core_reset_hold = periods;
+    if (ready_from_fall) h_mode = H_READY_HIGH;
+    while (rst_core_n !== 1'b0) @(drive_done);
+    while (rst_core_n !== 1'b1) @(drive_done);
+    while (!core_port_opened) @(drive_done);
+    wait_cycles(8);
+  endtask
+
   task automatic test_reset_core();
     int          serial;
     int          base;
@@ -1476,6 +1537,62 @@ module juneau_lstm_tb;
     wait_load_done();
     run_steps(0, step_count);
     finish_case(step_errors(0, step_count));
+
+    // pulses of each length on a held h beat
+    reg_write(REG_LAYER, 32'h0);
+    for (int index = 0; index < 8; index++) begin
+      core_reset_on_held_beat(CORE_PULSES[index], 1'b0);
+      core_reset_on_held_beat(CORE_PULSES[index], 1'b1);
+    end
+    $display("reset_core: h beat held across core resets of 1 to %0d cycles", CORE_PULSES[7]);
+
+    // the port still passes a beat
+    h_mode = H_READY_HIGH;
+    push_short_step();
+    wait_traffic_done();
+    finish_case(32'h0, 1'b0);
+  endtask
+
+  // A register reset of the given length in clk_reg periods, asserted while
+  // csr_irq is high and the response to a read or a write is held, with its
+  // ready low throughout or high from the fall
+  task automatic reg_reset_on_held_response(input bit write, input int periods, input bit ready_from_fall);
+    logic [7:0] tag;
+
+    // csr_irq set by a short timestep
+    reg_write(REG_LAYER, 32'h0);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    push_short_step();
+    wait_traffic_done();
+    irq_check(1'b1, "after a timestep with IRQ_ENABLE.TIMESTEP set");
+
+    // response held
+    csr_response_hold = 1'b1;
+    if (write) tag = post_access(1'b1, REG_IRQ_ENABLE, 32'h1, 4'hF);
+    else tag = post_access(1'b0, REG_ID, 32'h0, 4'h0);
+    while (!(b_waiting || r_waiting)) @(drive_done);
+
+    // register reset
+    // The master leaves its readies as they are while the pin is low, so
+    // they are raised here, at the drive point of the fall.
+    reg_reset_hold = periods;
+    while (rst_reg_n !== 1'b0) @(drive_done);
+    if (ready_from_fall) begin
+      csr_bready = 1'b1;
+      csr_rready = 1'b1;
+    end
+    cur_layer      = LAYER_RESET;
+    cur_scale      = SCALE_RESET;
+    cur_irq_enable = 32'h0;
+    while (rst_reg_n !== 1'b1) @(drive_done);
+    while (!reg_port_opened) @(drive_done);
+    csr_response_hold = 1'b0;
+
+    // registers back at their reset values
+    if (!csr_done[tag]) fail("transfer held across a register reset still open after it");
+    reg_check(REG_IRQ_ENABLE, 32'h0);
+    reg_check(REG_IRQ_STATUS, 32'h0);
+    irq_check(1'b0, "after a register reset");
   endtask
 
   task automatic test_reset_reg();
@@ -1525,6 +1642,16 @@ module juneau_lstm_tb;
 
     if (step_count > running) run_steps(running, step_count - running);
     finish_case(step_errors(running, step_count - running), early_errors == 0);
+
+    // pulses of each length on a held read and a held write response
+    for (int index = 0; index < 4; index++) begin
+      reg_reset_on_held_response(1'b0, REG_PULSES[index], 1'b0);
+      reg_reset_on_held_response(1'b0, REG_PULSES[index], 1'b1);
+      reg_reset_on_held_response(1'b1, REG_PULSES[index], 1'b0);
+      reg_reset_on_held_response(1'b1, REG_PULSES[index], 1'b1);
+    end
+    $display("reset_reg: responses held across register resets of 1 to %0d clk_reg periods", REG_PULSES[3]);
+    reg_check(REG_ID, ID_VALUE);
   endtask
 
   task automatic test_forward();
@@ -1992,6 +2119,7 @@ module juneau_lstm_tb;
     w_delay                  = 0;
     ar_delay                 = 0;
     csr_stall_percent        = 0;
+    csr_response_hold        = 1'b0;
     b_sampled                = '0;
     r_sampled_data           = '0;
     r_sampled_resp           = '0;
