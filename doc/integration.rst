@@ -129,9 +129,8 @@ low until the last h beat has been accepted. The x stream stays closed from
 the header until the last word of the packet is written, so the next x beat
 sees every loaded word.
 
-BIST leaves the memories undefined. After BIST the weights, pointers,
-codebooks and end pointers must all be loaded again, so BIST is best run
-before the first load.
+BIST leaves the memories undefined. After BIST the weights and pointers must
+be loaded again, so BIST is best run before the first load.
 
 6. Scan and BIST
 ================

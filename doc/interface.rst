@@ -15,14 +15,16 @@ and weight format are in the specification, sections 2 to 5.
 ========
 
 The following table lists the top-level ports of ``juneau_lstm``. Every input
-of the vector and weight ports goes straight to a flop, and every output of
-those ports comes straight from one. The exceptions are ``x_tready`` and
-``wt_tready``, which pass one AND gate with a flop that the asynchronous core
-reset clears, so that they fall as soon as ``rst_core_n`` is asserted, and
-``h_tready``, which passes one level of selection (``ready_select``: an AND
-gate and an exclusive OR) before the head, count, valid and last-accepted
-flops of the two-entry output buffer. ``h_tvalid``, ``h_tdata`` and
-``h_tlast`` come straight from the head entry's flops.
+of the vector and weight ports goes straight to a flop, except ``h_tready``,
+which passes one level of selection (``ready_select``: an AND gate and an
+exclusive OR) before the head, count, valid and last-accepted flops of the
+two-entry output buffer. Every output of those ports comes from a flop
+through one AND gate with a flop that the asynchronous core reset clears, so
+that ``x_tready``, ``wt_tready``, ``h_tvalid``, ``h_tdata`` and ``h_tlast``
+fall as soon as ``rst_core_n`` is asserted. In the same way the AXI4-Lite
+readies, ``csr_bvalid``, ``csr_rvalid`` and ``csr_irq`` pass an AND gate with
+the register reset's synchronizer and fall as soon as ``rst_reg_n`` is
+asserted.
 
 ================== ===== ======= ========= ==================================
 Port               Dir   Width   Clock     Function
@@ -87,10 +89,10 @@ beat whose ``x_tlast`` differs from the count sets ERROR.X_LAST, and the beat
 is used as if ``x_tlast`` had been right.
 
 A timestep starts when the first beat of its x vector is accepted, and the
-configuration (LAYER and SCALE) is sampled in that cycle. Timestep t+1 can
-start while timestep t is still being finished, as soon as the broadcast of t
-is complete and the element-wise phase of timestep t-1 has ended. At most two
-timesteps are in the engine at once.
+configuration (LAYER and SCALE) is sampled in that cycle. The first x beat of
+t+1 is accepted as soon as the broadcast of t is complete and the
+element-wise phase of t-1 has ended. At most two timesteps accumulate at
+once, and with h stalled a third waits to send its h vector.
 
 3. Vector out (h)
 =================
@@ -193,7 +195,8 @@ the bytes written. The low two address bits are ignored. A read or a write to
 an address not in the map answers SLVERR, reads return 0 and writes change
 nothing. Write and read channels are served one transfer at a time, and a
 write whose address and data arrive in different cycles is accepted when both
-have arrived. Read-only fields ignore writes.
+have arrived. Read-only fields ignore writes. Bits outside the fields read 0.
+A write to a read-only register answers OKAY.
 
 5.2 Map
 -------
@@ -220,12 +223,24 @@ layer has 8 to 512 cells and 8 to 512 inputs. ACC_SHIFT and H_SHIFT are the
 shifts of the specification, section 5.
 
 STATUS.BUSY is high while a timestep, an h vector or a load is outstanding.
-STATUS.CORE_RESET is high while the core is in reset, including the
-synchronizer, stretch and pipeline delay. ERROR bits are sticky and each sets
-IRQ_STATUS.ERROR. IRQ_STATUS.TIMESTEP is set when the last beat of an h
-vector is accepted, and IRQ_STATUS.BIST when BIST ends. ``csr_irq`` is high
-while any IRQ_STATUS bit is set with its enable. TIMESTEP_COUNT counts
-completed h vectors since the last core reset and wraps.
+After a load packet, a header-only one included, BUSY stays high until its
+last beat is written, at most 40 clk_core cycles after that beat. BUSY is
+free while CORE_RESET is 1. STATUS.CORE_RESET is high while the core is in
+reset, including the synchronizer, stretch and pipeline delay. ERROR bits are
+sticky and each sets IRQ_STATUS.ERROR. Every error event sets
+IRQ_STATUS.ERROR, also when its ERROR bit is already set.
+IRQ_STATUS.TIMESTEP is set when the last beat of an h vector is accepted,
+and IRQ_STATUS.BIST is set when BIST completes, not when a reset aborts it.
+``csr_irq`` is high while any IRQ_STATUS bit is set with its enable.
+TIMESTEP_COUNT counts completed h vectors since the last reset of either
+domain and wraps.
+
+The registers show a core event within 16 clk_core cycles: TIMESTEP_COUNT
+and IRQ_STATUS.TIMESTEP after the last h beat, ERROR.X_LAST after the x beat,
+ERROR.LOAD between the packet's header and 16 cycles after its last beat, and
+ERROR.ROW between the x beat that carries the entry's column and 16 cycles
+after that vector's last h beat. An event that meets a register reset or a
+write-1-to-clear in that time may land before or after it.
 
 5.3 BIST
 --------
@@ -238,9 +253,11 @@ streams are closed (``x_tready`` and ``wt_tready`` low) and every partition
 runs March C- over its 16 macros. When all partitions have finished, START
 falls, BIST_RESULT.FAIL holds one bit per partition, BIST_RESULT.DONE is set,
 the streams open again and IRQ_STATUS.BIST is set. Writing 0 to START has no
-effect. BIST leaves the contents of the 16 macros of every partition
-undefined, so all weights and pointers must be loaded again afterwards. The
-codebooks and end pointers are held in flops and keep their values.
+effect. Writing 1 to START while BIST runs answers OKAY and has no effect.
+A granted request clears DONE and FAIL. BIST leaves the contents of the 16
+macros of every partition undefined, so all weights and pointers must be
+loaded again afterwards. The codebooks and end pointers are held in flops and
+keep their values. The hidden buffer and the cell state keep theirs too.
 
 A core reset during BIST aborts it: START falls and DONE stays 0. A register
 reset during BIST also aborts it.
@@ -273,7 +290,12 @@ A timestep aborted by a core reset during its element-wise phase can leave
 the hidden buffer and the cell state partly updated, so the host loads h(0)
 and c(0) again before the next utterance. The weights need no reload.
 
-No port accepts a transfer while the logic behind it is in reset. After
+No port accepts a transfer while the logic behind it is in reset, and none
+offers one. ``x_tready``, ``wt_tready`` and ``h_tvalid`` are low at every
+clk_core edge while ``rst_core_n`` is low, and the AXI4-Lite readies,
+``csr_bvalid``, ``csr_rvalid`` and ``csr_irq`` at every clk_reg edge while
+``rst_reg_n`` is low. No beat or response of the aborted work is offered
+after the release either (section 3 for h). After
 ``rst_core_n`` rises, ``x_tready`` and ``wt_tready`` first accept a beat at
 the 26th to 28th rising clk_core edge, once the reset has passed the
 partitions' pipeline, and after ``rst_reg_n`` rises, ``csr_awready``,
@@ -293,7 +315,9 @@ Requests                       Outcome
 register write during a        the timestep keeps the configuration sampled
 timestep                       at its start; the write applies to timesteps
                                whose first x beat is accepted after its write
-                               response
+                               response, and a timestep that starts between
+                               the write's acceptance and its response takes
+                               either value
 load during a timestep or an   the header waits with ``wt_tready`` low until
 h vector                       the engine is idle
 x beat during a load packet    ``x_tready`` is low until the last load beat

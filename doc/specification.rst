@@ -619,7 +619,7 @@ accumulator banks                            kept         kept
 hidden buffer, cell state                    kept         kept
 configuration copies, h beat count           cleared      kept
 FIFOs, spine, credits, streams, sequencer    cleared      kept
-TIMESTEP_COUNT                               cleared      kept
+TIMESTEP_COUNT                               cleared      cleared
 BIST in progress                             aborted      aborted
 ============================================ ============ ============
 
@@ -647,9 +647,11 @@ read from a copy.
 --------------------------
 
 ``rst_core_n`` must be held low for at least one clk_core period and
-``rst_reg_n`` for at least one clk_reg period. No port accepts a transfer
-while the logic behind it is in reset, including the synchronizer, stretch
-and pipeline delay. ``x_tready`` and ``wt_tready`` first accept at clk_core
+``rst_reg_n`` for at least one clk_reg period. No port accepts or offers a
+transfer while the logic behind it is in reset, including the synchronizer,
+stretch and pipeline delay. Each output that could offer one passes an AND
+gate with ``core_port_open`` or ``reg_port_open`` from ``clock_reset``,
+which fall with the pin. ``x_tready`` and ``wt_tready`` first accept at clk_core
 edge 26 to 28 after ``rst_core_n`` rises, and the AXI4-Lite ready signals at
 clk_reg edge 5 to 7 after ``rst_reg_n`` rises (interface, section 6).
 
@@ -779,8 +781,9 @@ scan shift      clk_scan  10,000       4,000        5,972
 =============== ========= ============ ============ ===========================
 
 About 300 ps leaves room for a pin wire and a flop's setup only, so every
-vector and weight input goes straight to a flop and every such output, ready included, comes
-straight from one.
+vector and weight input goes straight to a flop, and every such output comes
+from a flop through one AND gate with the flop that closes the ports in a
+core reset (interface document, section 1).
 
 Each budget counts from one reference register, whose clock path the 5%
 derates lengthen or shorten against the capturing register's with no
@@ -892,10 +895,11 @@ the slow corner needs it. Hold buffers are never SLVT.
 10.7 Throughput
 ---------------
 
-The workload is one timestep of a 512-cell layer over 512 inputs, at 10%
-weight density, with half of x and of h(t-1) nonzero. Each element holds about
-6,550 entries of its 64 rows and 1,024 columns, and the 512 nonzero values
-give it about 3,280 entries to issue at one a cycle. The element-wise phase
+The workload is one timestep of a 512-cell layer over 512 inputs, with 10% of
+the weights nonzero (about 6,550 an element, of its 64 rows and 1,024
+columns) and padding entries on top, and with half of x and of h(t-1)
+nonzero. The 512 nonzero values give each element about 3,280 of those
+weights to issue at one a cycle. The element-wise phase
 adds at most 128 cycles (two a row) and the pipelines a few tens. Against the
 limit of 4,500 cycles from the first x beat accepted to the last h beat sent,
 about 1,000 cycles remain for the uneven load of the 32 elements, which the
@@ -939,11 +943,15 @@ Run                       What it shows
 ``peak``                  every element issuing each cycle, the activity for
                           peak power and IR
 ``reset_core``            core reset and a one-cycle pulse in mid-traffic,
-                          stream ports opening at the 26th to 28th edge
-                          after every release, kept weights and registers
+                          pulses of 1 to 24 cycles on a held h beat with
+                          ``h_tready`` low or high, stream ports opening at
+                          the 26th to 28th edge after every release, kept
+                          weights and registers
 ``reset_reg``             register reset with h stalled, running timesteps
                           keep their configuration and h beat count,
-                          register ports opening at the 5th to 7th edge
+                          pulses of 1 to 8 periods on a held read or write
+                          response with ``csr_irq`` high, register ports
+                          opening at the 5th to 7th edge
 ``forward``               same-row entries on both sides of the marker with
                           x(t+1) queued
 ``backpressure``          h held back across two timesteps without loss or
@@ -968,8 +976,10 @@ Run                       What it shows
 ``stalls +seed=2``        the same with another seed
 ========================= ====================================================
 
-Every run also passes on the synthesized and the final netlists, from random
-start states. All runs together reach the sign-off's line and branch
+Every run judges the port rules of interface section 6 at every edge from
+a reset pin's fall, and counts any handshake while a port is closed as a
+failure. Every run also passes on the synthesized and the final netlists,
+from random start states. All runs together reach the sign-off's line and branch
 coverage, and the mutants that the sign-off draws in the RTL are caught by
 some run, but for the four in the following table. Each was built by hand in
 the RTL and run through all twelve runs, which passed with every engine
@@ -1057,10 +1067,10 @@ which crossed the die to partition 7 in operation although it carries no
 data there. The function in both modes is unchanged, and the top's bench,
 coverage and mutant checks pass on it.
 
-A third change followed: ``stream_out`` drives ``h_tvalid``, ``h_tdata``
-and ``h_tlast`` straight from the flops of a head entry, with a tail entry
-behind it, and ``h_tready`` passes one AND gate and one exclusive OR on
-each of the 69 flops that it steers (``ready_select``). Top sign-off 5
+A third change followed: ``stream_out`` holds the h beat in the flops of a
+head entry, with a tail entry behind it, and ``h_tready`` passes one AND
+gate and one exclusive OR on each of the 69 flops that it steers
+(``ready_select``). Top sign-off 5
 reported a setup miss of 60.0 ps at SS on ``h_tready`` into the read
 pointer that selected the h bits: with 610 ps outside on each side, a
 register that captures an input needs the port clock branch, and off the
@@ -1068,3 +1078,12 @@ clock tree the read pointer's output paths lost their reconvergence credit
 with the reference register (review item D2). The transfers are unchanged;
 after a core reset the h ports are all 0 until the first beat is offered
 (interface document, section 3), which the bench checks.
+
+A fourth change followed: ``h_tvalid``, ``h_tdata`` and ``h_tlast`` pass one
+AND gate with ``core_port_open``, and ``csr_bvalid``, ``csr_rvalid`` and
+``csr_irq`` one with ``reg_port_open``, as the readies do (commit f13d8ff),
+because a report showed an h beat and a register response held when a
+reset pin fell staying valid for up to 8 clk_core and 3 clk_reg edges,
+until the pipelined internal reset reached them. Transfers outside a reset
+are unchanged. The layout of the top was built again from synthesis (run
+top_backend_31).
