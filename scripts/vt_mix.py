@@ -14,6 +14,7 @@ FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
 HOLD = re.compile(r"^HB\d")
+HOLD_INSTANCE = re.compile(r"^\\?hold\d")
 
 
 def open_text(path):
@@ -32,7 +33,7 @@ def def_masters(path):
             elif words[0] == "END" and len(words) > 1 and words[1] == "COMPONENTS":
                 return
             elif inside and words[0] == "-" and len(words) > 2:
-                yield words[2]
+                yield words[2], words[1]
 
 
 def verilog_masters(path):
@@ -40,7 +41,7 @@ def verilog_masters(path):
         for line in source:
             match = re.match(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", line)
             if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
-                yield match.group(1)
+                yield match.group(1), match.group(2)
 
 
 def main():
@@ -56,7 +57,7 @@ def main():
     physical = 0
     others = collections.Counter()
     violations = []
-    for master in masters:
+    for master, instance in masters:
         match = CELL.match(master)
         if not match:
             others[master] += 1
@@ -70,6 +71,8 @@ def main():
             violations.append(f"{master}: flops and clock gates must be LVT")
         if HOLD.match(function) and flavour == "SLVT":
             violations.append(f"{master}: hold buffers must not be SLVT")
+        if HOLD_INSTANCE.match(instance) and flavour == "SLVT":
+            violations.append(f"{instance} ({master}): hold buffers must not be SLVT")
 
     total = sum(counts.values())
     if total == 0:

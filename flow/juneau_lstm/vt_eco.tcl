@@ -6,7 +6,8 @@
 # stage reads the ECO's database with its OpenRCX parasitics and takes each
 # setup miss at SS to a faster threshold voltage, one cell of its path at a
 # time (RVT to LVT, LVT to SLVT; hold buffers stop at LVT), until it has a
-# small margin. The flavours of a cell share one layout,
+# small margin. Hold buffers that the earlier setup repair took to SLVT go
+# back to LVT first. The flavours of a cell share one layout,
 # so no wire moves and the parasitics stay valid. A swap stays only where
 # it raises the path's slack and leaves the worst hold slack at SS and FF,
 # in operation and in shift mode, at the ECO's hold margin or above (or no
@@ -66,17 +67,37 @@ set func_floor [expr {min([hold_floor], $eco_hold_margin)}]
 set vt_setup_margin 2.0
 set faster {R L L SL}
 
+# Hold buffers are never SLVT (specification, Vt mix): the kit's hold
+# cells, and the buffers that hold repair inserts, which it names hold*.
+proc is_hold_buffer {inst} {
+    expr {[string match HB* [[$inst getMaster] getName]] || [string match hold* [$inst getName]]}
+}
+
 proc faster_master {inst} {
     global db faster
     set name [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavour]} { return "" }
     if {![dict exists $faster $flavour]} { return "" }
-    # Hold buffers are never SLVT (specification, Vt mix).
-    if {[string match HB* $name] && [dict get $faster $flavour] eq "SL"} { return "" }
+    if {[is_hold_buffer $inst] && [dict get $faster $flavour] eq "SL"} { return "" }
     set master [$db findMaster $stem[dict get $faster $flavour]]
     if {$master eq "NULL"} { return "" }
     return $master
 }
+
+# Hold buffers back from SLVT
+set restored 0
+foreach inst [$chip getInsts] {
+    if {![is_hold_buffer $inst]} continue
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)SL$} $name -> stem]} continue
+    set master [$db findMaster ${stem}L]
+    if {$master eq "NULL"} { error "no LVT master for [$inst getName] ($name)" }
+    note [format "  %-48s %-24s -> %s" [$inst getName] $name [$master getName]]
+    $inst swapMaster $master
+    incr restored
+}
+note "hold buffers taken back from SLVT: $restored"
+summary "func, hold buffers LVT"
 
 # The cells of a path end's data path, without its launching register
 proc path_cells {end} {
