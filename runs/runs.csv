@@ -56,3 +56,5 @@ top_be29,2026-12-22,2168db6,top_sp4: ports timed against both means with the spi
 pso9,2026-12-22,0895f9f,partition after the views' latency table (sign-off 9 PASS; VDD 0.24% VSS 0.29%),41.0,0.0,6.8,40,0,4647,28897
 top_be30,2026-12-22,a37cd57,top_vt1: run 28 with hold buffers kept off SLVT in the threshold voltage stage (top sign-off 11: setup +2.0 at SS; hold met; SIGNOFF OPEN on the lvs wells tool row; flat timing met; check-vt and check-top-floorplan pass),2.0,0.0,7.5,1025,0,323681,35602
 rebuild1,2026-12-23,848f335,make -k signoff THREADS=8 from an empty build folder on a fresh clone (every DEF and netlist and view of both levels identical to pso9 and top_be30; partition sign-off PASS; top SIGNOFF OPEN on the lvs wells tool row; own checks pass),2.0,0.0,7.5,1025,0,323681,35602
+top_be31,2026-12-23,3361752,top_rst1: top rebuilt from synthesis with the h outputs and register responses gated by the port-open flops (commit f13d8ff) and hold buffers kept off SLVT (top sign-off 12: setup +1.9 at SS; hold met; SIGNOFF OPEN on the lvs wells tool row; flat timing met; check-vt and check-top-floorplan pass),1.9,0.0,9.7,1540,0,323681,32641
+pso10,2026-12-23,3361752,partition rebuilt from an empty build folder on a new machine (sign-off 10 PASS; every figure as sign-off 9),41.0,0.0,6.8,40,0,4647,28897

@@ -2,19 +2,19 @@ name,figure,value
 juneau_lstm,bench_peak_end_ns,25943
 juneau_lstm,bench_peak_start_ns,18565.8
 juneau_lstm,bench_timestep_cycles,4059
-juneau_lstm,cell_area_um2,5207.45
+juneau_lstm,cell_area_um2,4929.82
 juneau_lstm,core_area_um2,323130
 juneau_lstm,die_area_um2,323681
 juneau_lstm,excepted_endpoints,8
 juneau_lstm,exceptions,6
-juneau_lstm,hold_slack_ns,0.007451
+juneau_lstm,hold_slack_ns,0.00973
 juneau_lstm,max_delays_ns,0.9375
 juneau_lstm,period_ns,0.9375
-juneau_lstm,power_mw,827.275
-juneau_lstm,setup_slack_ns,0.001986
-juneau_lstm,synth_cells,15184
+juneau_lstm,power_mw,827.189
+juneau_lstm,setup_slack_ns,0.001937
+juneau_lstm,synth_cells,15139
 juneau_lstm,timed_endpoints,29974
-juneau_lstm,wire_length_um,492101
+juneau_lstm,wire_length_um,485061
 lstm_partition,bench_peak_end_ns,25943
 lstm_partition,bench_peak_start_ns,18565.8
 lstm_partition,bench_timestep_cycles,4059
